@@ -1,0 +1,186 @@
+=============================
+kudus-EXU integration notes
+=============================
+
+kudus-EXU is delivered as a hard block, ``kudus_exu``, that holds eight
+copies of the hard tile ``exu_pipe``. Each big core contains one cluster,
+placed between rename to its west, the register file to its south and the load
+unit to its north. These notes give what chip integration needs to place,
+connect, time and power the block. The port signals and protocol rules are in
+the interface specification, and the design behind them in the specification.
+
+Hand-off views
+==============
+
+.. list-table:: Views, for ``kudus_exu`` and for ``exu_pipe``
+   :header-rows: 1
+   :widths: 25 75
+
+   * - View
+     - Content
+   * - GDS
+     - Full layout. The top's GDS contains the tile's.
+   * - LEF
+     - Abstract with pins, routing blockages and the power pins. The tile's LEF
+       shows the M6 tracks that it leaves to the top.
+   * - Liberty
+     - Timing models at SS, TT and FF, each written in a session with that
+       corner alone.
+   * - netlist
+     - Verilog netlist after routing, with scan.
+   * - SPEF
+     - Extracted parasitics of the routed block.
+   * - SDC
+     - One set per mode, ``func`` and ``shift``, as used for sign-off.
+
+The Makefile builds every view from a clean checkout, as the README describes.
+Figures in the views come from the runs recorded in runs/.
+
+Placement in the core
+=====================
+
+The outline is 2:1. At the planned tile side of 75 um it is 356 um wide and
+178 um high. The final size follows the tile side that the first synthesis
+fixes, and the LEF gives it. The block is designed for placement without
+rotation or mirroring, because its ports sit on the edges that face their
+neighbours.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Ports
+   * - west
+     - ``disp_*``, ``clk``, ``rst_n``, ``scan_clk``, ``test_mode``,
+       ``scan_en``, ``scan_in``, ``scan_out``
+   * - south
+     - ``rf_*``
+   * - north
+     - ``ld_*``
+   * - east
+     - none
+
+The core routes no signal over the block. The block's signals use M1 to M7,
+and M8 and M9 over the block carry only its power.
+
+Clocks
+======
+
+``clk`` is the core clock (1111 ps) and ``scan_clk`` the test clock (10 ns,
+asynchronous to ``clk``). Both enter on the west edge and meet only in the
+block's clock mux, which passes ``scan_clk`` when ``test_mode`` is 1. The
+mux drives one tree to the eight tiles and the top's registers.
+
+In ``func``, ``test_mode`` and ``scan_en`` are 0 and ``clk`` runs. In
+``shift``, both are 1 and ``scan_clk`` runs. Other combinations are not timed.
+The port budgets count from the mean arrival of the block's clock at its
+registers. The chip's clock tree must therefore deliver ``clk`` to the block pin
+early by the block's insertion delay, so that the block's registers and the
+neighbours' registers see the same edge together.
+
+Reset
+=====
+
+``rst_n`` is asynchronous at the pin and is synchronized inside the block, so
+it needs no timing relation to ``clk``. It must stay low for at least 8 cycles
+of ``clk`` with ``clk`` running. Rename ignores credits while ``rst_n`` is low,
+and after it rises no neighbour presents a transfer before the first credit.
+The interface specification, section Reset, gives the cycles.
+
+The block forgets every op at reset. Rename, the register file and the load
+unit must therefore be reset or flushed with it. A reset of the cluster alone
+in mid-traffic leaves rename with tags that will never be reported done.
+
+Port budgets
+============
+
+.. list-table:: Port budgets in ``func``
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Ports
+     - Budget
+     - Outside conditions
+   * - ``disp_*``
+     - 445 ps
+     - inputs driven by BUFx2, outputs loaded with 5 fF
+   * - ``rf_*``
+     - 500 ps
+     - inputs driven by BUFx2, outputs loaded with 5 fF
+   * - ``ld_*``
+     - 610 ps
+     - inputs driven by BUFx2
+
+A budget is the part of the 1111 ps cycle left to the neighbour and its wire,
+for inputs before the block and for outputs after it. It counts from the mean
+clock arrival at the block's registers. Hold is checked with an earliest
+outside delay of 0. The SDC of mode ``func`` holds exactly these values.
+
+Scan
+====
+
+The block has 16 scan chains, each with its own ``scan_in`` and ``scan_out``
+bit. Chains 0 to 7 run through the top's flops and then the tiles of the south
+row (``u_pipe0`` to ``u_pipe3``), and chains 8 to 15 through the top's flops and
+the north row (``u_pipe4`` to ``u_pipe7``). The flops have an inverting output,
+so a chain inverts its data once per flop, and the test program must use the
+parity of each chain's length.
+
+.. list-table:: Chain lengths
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Chains
+     - Flops per chain
+   * - 0 to 15
+     - measured: see runs/
+
+Shift runs at 100 MHz on ``scan_clk`` with ``test_mode`` and ``scan_en`` at 1.
+The SDC of mode ``shift`` gives the outside delays of the scan ports. Capture
+with ``scan_clk`` is not among the timed modes.
+
+Power
+=====
+
+The block has one supply pair, VDD and VSS. It is fed from bumps on a 50 um
+pitch over the whole block, alternating VDD and VSS, with pads 20 um across.
+Under the bumps the block has M9 straps, an M8 mesh, and M7 straps that land on
+the tiles' M6 power pins. The chip's bump map must put bumps of the right rail
+over the block's M9 straps.
+
+The static IR drop is signed off with the power virus as the workload, at most
+0.5% in a tile and 1.9% at the top per rail. The 2.4% in all is 3% at 1.25
+times the virus power, the limit of the block. IR maps of both rails at both
+levels come with the hand-off.
+
+Requirements on the neighbours
+==============================
+
+Rename:
+
+- Keeps a credit count per queue, spends a credit per uop, and sends at most one
+  uop per queue in a cycle and none for a disabled queue.
+- Keeps the three tag states from ``disp_wake_*`` and ``disp_done_*``, with the
+  due cycles and the ready bits of the interface specification, section
+  Readiness reports.
+- Presents a source that the op does not use as ready.
+- Keeps the destination tag of every op, squashed ops included, until its done
+  report.
+- Ignores credits while ``rst_n`` is low and presents nothing before the first
+  credit.
+
+Register file:
+
+- Returns reads two cycles after pick (one cycle after the request) on 16 read
+  ports and takes 8 write-backs a cycle. It need not write through.
+- Takes the load unit's results itself and returns them to reads presented from
+  W+3 on, with the flags set to 0000.
+
+Load unit:
+
+- Presents data, hit and miss exactly two cycles after each wake, on the same
+  port.
+- Wakes a missed tag again after the refill, no earlier than W+4, and wakes and
+  completes squashed loads.
+- Presents no wake before the first credit after reset.
