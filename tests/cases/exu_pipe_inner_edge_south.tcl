@@ -1,0 +1,2 @@
+source flow/exu_pipe/settings.tcl
+set inner_edge south
