@@ -7,17 +7,25 @@ requirements and the plan. They worked concrete cases through it and reported
 the faults that they could show, each with its failing case. The plan was then
 fixed, and this table keeps the result. Rows R1 to R10 come from that review and
 rows S1 to S5 from a second reading of the plan against the requirements. Rows
-F1 to F7 were found while the specification was written. Every fix stands in
-the specification or the interface specification.
+F1 to F7 were found while the specification was written. Rows M1 to M7 are
+rules that model checking changed or made exact, row X1 is a change made when
+the RTL fixed the op table, and row P1 comes from the placement runs. Every fix
+stands in the specification or the interface specification.
+
+A status of closed means that the fix is in the RTL or the rules and that the
+runs named pass on it. Model fault cases are the patches that
+``make model-faults`` applies, each of which must fail with its expected
+message.
 
 .. list-table:: Review findings
    :header-rows: 1
-   :widths: 5 9 32 30 24
+   :widths: 5 8 28 27 10 22
 
    * - Id
      - Severity
      - Failing case
      - Fix, or reason for none
+     - Status
      - Covered by
    * - R1
      - serious
@@ -29,9 +37,10 @@ the specification or the interface specification.
        counter run on the free clock. Only wide data registers are gated, by
        the valid of the op that loads them, and every gate's test enable is
        ``scan_en``.
-     - ``+test=directed`` (a dependent dispatched into an empty queue one cycle
-       after its producer's wake), ``+test=reset`` (credits counted), scan
-       shift simulation
+     - closed in the RTL. The scan shift simulation is not yet run.
+     - ``+test=directed`` (dependents sent to empty queues beside their
+       producer's wake), ``+test=reset`` (credits counted), message model
+       fault ``load_messages_no_wake_copy``, scan shift simulation
    * - R2
      - serious
      - Rename saw only the eight ALU wakes. A consumer of a load that had hit,
@@ -41,27 +50,34 @@ the specification or the interface specification.
      - ``disp_wake_*`` carries all eleven wakes with a speculative bit, and
        ``disp_done_*`` the write-backs and load hits. Rename keeps three tag
        states from them.
-     - message model, ``+test=random`` (late consumers of hit, missed and
-       speculative producers)
+     - closed
+     - message model, fault ``load_messages_speculative_ready``,
+       ``+test=random`` (late consumers of hit, missed and speculative
+       producers)
    * - R3
      - serious
      - Late consumers relied on a register file that writes through, and on a
        load path into the register file that the requirements do not give. A
        consumer picked in P+3 of its producer read the old value.
-     - No write-through is assumed, and a source is held out of pick in the
-       hole cycle. The load unit's write, readable from W+3, is a requirement
-       on the neighbours. The bench's register file model keeps exactly to
-       both timings.
-     - ``+test=directed`` (a consumer that loses the pick in K and K+1),
-       pipeline model
+     - No write-through is assumed, and a source is held out of pick at
+       count 2. The load unit's write, readable from W+3, is a requirement on
+       the neighbours. The bench's register file model keeps exactly to both
+       timings.
+     - closed
+     - ``+test=directed`` (a consumer that loses the pick at counts 0 and 1),
+       pipeline model fault ``issue_pipeline_hole_pick``
    * - R4
      - serious
      - A wake caught through the registered wake copy escaped a kill in the
        same cycle. The entry was written with an empty mask and read the old
        value of a killed op's tag.
      - The kill acts on the wake copy and on an entry written in the kill
-       cycle, and the mask has a fourth age for the copy.
-     - pipeline model (dispatch in the kill cycle), ``+test=miss_storm``
+       cycle. The plan also gave the mask a fourth age for the copy, which M1
+       replaced.
+     - closed
+     - pipeline model fault ``issue_pipeline_copy_escapes_kill``,
+       ``+test=directed`` (dispatches around the kill cycle),
+       ``+test=miss_storm``
    * - R5
      - serious
      - With the top fed from one point per bump, the drop was about 3.1% at
@@ -70,19 +86,25 @@ the specification or the interface specification.
      - Sources are the points where M9 straps pass under each 20 um bump pad.
        The split is now 0.5% for the tile and 1.9% for the top at the virus
        power.
+     - open. The first placement of the top has the 168 feed points. IR drop
+       is not yet run.
      - sign-off IR drop at both levels, per-rail IR maps
    * - R6
      - minor
      - Add with carry and subtract with borrow needed three inputs, and a uop
        has two sources.
      - They take the first source and the C flag of the second.
-     - reference model, ``+test=random`` (chained carries)
+     - closed
+     - reference model, ``+test=random``, ``+test=directed`` (carry chains
+       across the pipes)
    * - R7
      - minor
      - A configuration packet in the first cycle after ``rst_n`` rose was
        dropped by the synchronized reset.
      - No transfer may be presented before the cycle of the first credit.
-     - ``+test=reset`` (a packet and a uop in the first cycles allowed)
+     - closed
+     - ``+test=reset`` (a packet in the cycle of the first credit and uops in
+       the next)
    * - R8
      - minor
      - A zero flag taken from the selected result added about 145 ps, and the
@@ -91,13 +113,15 @@ the specification or the interface specification.
      - Flags are formed in each unit before the result select. The budgets
        include 40 ps of clock OCV, and SLVT is planned for the crossbar and
        ALU.
+     - open until flat timing across the tiles is run
      - placed timing of the result loop at SS, flat across two tiles
    * - R9
      - minor
      - The tile size cannot set the 2:1 ratio, which depends only on the
        strips.
      - The strips are fixed at 20 um west, 10 um north and 6 um south.
-     - floorplan target script (outline ratio)
+     - closed. The first placement of the top has a ratio of 2.003.
+     - floorplan target script (outline ratio), placement runs of the top
    * - R10
      - minor
      - The locked cell limits (46,000 and 26,000) let synthesis reach three
@@ -105,7 +129,9 @@ the specification or the interface specification.
      - Not changed. The limit is a ceiling against synthesis settings. The
        size is met by setting ``QUEUE_DEPTH`` after the first synthesis, and
        placed instances are reported against the estimate.
-     - size script, runs/ record of the first synthesis
+     - closed for the tile (23,672 placed, 2.9% over). The top placed 16,960
+       standard cells, 30% over, mostly port buffers and repeaters.
+     - size script, first synthesis and first placement of both levels
    * - S1
      - serious
      - A load misses after rename has seen its speculative wake. Nothing
@@ -116,7 +142,10 @@ the specification or the interface specification.
      - Rename returns a speculative tag to "not broadcast" when no done report
        arrives on its due cycle (W+3 for a load wake, P+4 for an ALU wake). A
        newer wake restarts the count.
-     - message model, ``+test=miss_storm`` (consumers presented after a miss)
+     - closed
+     - message model fault ``load_messages_early_timeout``,
+       ``+test=directed`` (consumer of a missed load),
+       ``+test=miss_storm``
    * - S2
      - serious
      - Nothing said whether a squashed op completes. A squashed op could wake
@@ -126,17 +155,20 @@ the specification or the interface specification.
      - Every dispatched op runs to completion. Rename keeps a squashed op's
        destination tag until its done report, and the load unit wakes and
        completes squashed loads.
-     - message model, ``+test=random`` (squashed ops in the rename model)
+     - closed
+     - message model, ``+test=random``
    * - S3
      - serious
-     - After ``rst_n`` fell, the tiles ran on for about three cycles and still
+     - After ``rst_n`` fell, the tiles ran on for a few cycles and still
        returned credits. Rename could count one as the first credit after
        reset, or keep two old credits, and later overfill a queue. A short
        reset pulse did the same.
      - ``rst_n`` stays low for at least 8 cycles, rename ignores credits while
        it is low, and the first credit after it rises is the first that
        counts.
-     - ``+test=reset`` (mid-traffic reset at the minimum low time)
+     - closed
+     - ``+test=reset`` (mid-traffic reset at the minimum low time and at 12
+       cycles), four-state reset test
    * - S4
      - serious
      - The plan did not say what disabling a queue does to ops already in it.
@@ -145,8 +177,9 @@ the specification or the interface specification.
        would be lost.
      - Disable forbids only new uops. Ops already in the queue are picked,
        killed and replayed as usual, and their credits return.
-     - ``+test=modes`` (disable with a waiting op and its dependent in another
-       queue)
+     - closed
+     - ``+test=modes``, ``+test=directed`` (disable with a waiting op and its
+       dependent in another queue)
    * - S5
      - serious
      - An add with carry on a load result could see C = 1 from the register's
@@ -155,27 +188,32 @@ the specification or the interface specification.
      - The flags of every load result are 0000. The crossbar's load inputs
        carry zero flags, and the register file clears the flags on each load
        write.
-     - ``+test=directed`` (an add with carry on a load result picked in W+1
-       and in W+2, over a register holding C = 1), reference model
+     - closed
+     - ``+test=directed`` (add with carry and subtract with borrow on a load
+       result over a register holding C = 1), reference model
    * - F1
      - serious
      - In a chain of ALU ops behind a load, the op picked in W+3 wakes its
        consumer in W+4, the kill cycle. The plan applied the kill to the wake
        copy and to entries being written, but not to a live wake of the kill
-       cycle. The consumer, picked in W+4 after the mask bit of the load had
-       aged out, would execute from a cancelled result and write it back.
+       cycle. The consumer would execute from a cancelled result and write it
+       back.
      - A wake that carries the missing load wakes nothing in the kill cycle,
        and every op in flight with the load in its mask is cancelled.
-     - pipeline model, ``+test=miss_storm`` (chains of four ALU ops behind a
-       missing load)
+     - closed, confirmed by the pipeline model
+     - pipeline model fault ``issue_pipeline_live_wake_in_kill_cycle``,
+       ``+test=directed`` (dispatches around the kill cycle),
+       ``+test=miss_storm``
    * - F2
      - serious
-     - A kill and the free of the same entry fall in one cycle when an op
-       picked in W+1 reaches P+3 in W+4. Freeing it as the plan wrote would
-       lose the op and return its credit while it still had to replay.
+     - A kill and the release of the same entry fall in one cycle when an op
+       picked in W+1 reaches P+3 in W+4. Releasing it would lose the op and
+       return its credit while it still had to replay.
      - The kill wins. The entry goes back to waiting and no credit is
        returned.
-     - pipeline model, ``+test=miss_storm``
+     - closed, confirmed by the pipeline model
+     - pipeline model fault ``issue_pipeline_free_two_after_pick`` and its
+       cover of a killed entry after pick, ``+test=miss_storm``
    * - F3
      - serious
      - A load wake presented just after reset, while the tiles were still in
@@ -183,16 +221,20 @@ the specification or the interface specification.
        broadcast" in rename, and its consumers waited forever.
      - The first credit marks the end of reset at every port. The load unit
        presents no wake before it.
-     - ``+test=reset`` (a load wake in the first cycle allowed)
+     - closed
+     - ``+test=reset``
    * - F4
      - minor
      - Valid outputs were to be 0 during reset, but the synchronizer and the
-       reset stage let the tiles run for about three cycles after ``rst_n``
-       falls, so a check on the low ``rst_n`` alone fails.
-     - Ops may still complete up to R+4. Every valid output is 0 from R+5
-       until the first credit, and the first credit comes within 8 cycles of
-       ``rst_n`` rising.
-     - ``+test=reset``, four-state reset simulation
+       reset stage let the tiles run for some cycles after ``rst_n`` falls,
+       so a check on the low ``rst_n`` alone fails.
+     - The RTL fixed the cycles. Counting from R, the first cycle at whose end
+       ``rst_n`` is sampled low, ops may still complete up to R+3 and every
+       valid output is 0 from R+4 until the first credit. The first credit
+       comes in H+4, where H is the first cycle at whose end ``rst_n`` is
+       sampled high.
+     - closed, with the earlier R+5 and 8-cycle bounds made exact
+     - four-state reset test, ``+test=reset``
    * - F5
      - minor
      - The plan did not say which sources an op waits for. A ``MOV`` whose
@@ -200,18 +242,127 @@ the specification or the interface specification.
        never comes.
      - Every op waits for both sources (source 2 only without the immediate),
        and rename presents an unused source as ready.
+     - closed
      - ``+test=random``, reference model
    * - F6
      - minor
      - The plan did not say from which pick a change of in-order pick holds,
        so a bench that checks the pick order around the change could not
        judge it.
-     - Picks up to D+1 follow the old setting and picks from D+3 the new one.
-       A pick in D+2 may follow either.
+     - Picks up to D+1 follow the old setting and picks from D+2 the new one,
+       as the RTL writes the mode registers at the end of D+1.
+     - closed. The earlier rule left D+2 open.
      - ``+test=modes``
    * - F7
      - minor
-     - The plan gave no outcome for a uop presented without a credit, which
-       can only meet a full queue.
-     - The uop is discarded and no credit is returned for it.
+     - The plan gave no outcome for a uop presented without a credit.
+     - The uop is written if its queue has a free entry, and its later release
+       returns a credit that rename never spent. A uop that finds no free
+       entry is dropped with no credit. The earlier rule, which discarded
+       every such uop, did not hold for a queue with free entries.
+     - closed, restated from the RTL
      - ``+test=credits``
+   * - M1
+     - minor
+     - The plan gave the mask a fourth age for the registered wake copy,
+       twelve bits in all.
+     - Every stored mask is kept aged to the cycle in which it is read, the
+       wake copy included, so three ports by three ages (nine bits) cover the
+       shadow. The kill matches age 3 in W+4 (bit k = 2 in the RTL).
+     - closed
+     - pipeline model faults ``issue_pipeline_copy_escapes_kill`` and
+       ``issue_pipeline_copy_keeps_killed_wake``
+   * - M2
+     - serious
+     - B depends on a missing load and C on B. With the kill left out of the
+       pick, C, caught live from B's wake in W+3, was picked in W+4 and read an
+       RS2 that never held B. With a wake killed in its own broadcast cycle
+       loaded into the copy, C was written from the copy with B ready and read
+       B's tag before B wrote it.
+     - The kill acts in W+4 on the pick as well (a source killed in that cycle
+       is not ready), and a wake killed in its broadcast cycle is not loaded
+       into the copy. The full list is in the specification, section Kill.
+     - closed
+     - pipeline model faults ``issue_pipeline_pick_in_kill_cycle`` and
+       ``issue_pipeline_copy_keeps_killed_wake``, ``+test=directed``,
+       ``+test=miss_storm``
+   * - M3
+     - serious
+     - An entry whose op carried a load bit was released two cycles after pick,
+       one cycle before the kill of W+4 could still reach it.
+     - The op's mask at pick is the union of its sources' masks less the bit
+       that resolves in that cycle. The entry is released at the end of P+1
+       when that mask is empty and at the end of P+3 otherwise. The plan's
+       release at pick became the end of P+1, with the credit pulse in P+2.
+     - closed
+     - pipeline model fault ``issue_pipeline_free_two_after_pick``,
+       ``+test=credits``
+   * - M4
+     - serious
+     - An op picked in W+3 from a missing load woke its tag in W+4 with the
+       speculative bit clear, because its only bit resolved in that cycle.
+       Rename marked the tag ready, and a consumer presented ready read a
+       register that the cancelled op never wrote.
+     - The speculative bit includes the bit that resolves in the wake's cycle.
+       The wake of an op cancelled in that cycle is still reported, with spec
+       1, and no done report follows.
+     - closed
+     - pipeline model fault ``issue_pipeline_spec_bit_without_age3``,
+       ``+test=directed``
+   * - M5
+     - serious
+     - Rename timed a speculative load tag out one cycle early, in W+2, and
+       presented a consumer not ready in W+3. The done report came in W+3 and
+       the consumer waited forever.
+     - The due cycles are exact: W+3 for a load wake and P+4 for an ALU wake.
+       A done report in the due cycle wins. A late timeout only delays.
+     - closed
+     - message model fault ``load_messages_early_timeout``, ``+test=random``
+   * - M6
+     - minor
+     - An in-order queue picked a younger ready entry while an older entry
+       still waited for its load.
+     - The oldest waiting entry is valid, not picked and not in its read
+       cycle. Entries picked and waiting for their release are left out, so
+       they do not block the queue.
+     - closed
+     - pipeline model fault ``issue_pipeline_in_order_bypass``,
+       ``+test=modes``
+   * - M7
+     - minor
+     - The plan did not say what a kill leaves of an entry's other state. A
+       killed entry that lost its age order or the producer of its other
+       source would replay out of order or read a wrong operand.
+     - A killed entry keeps its place in the age order, and its unaffected
+       source keeps its producer, count and mask.
+     - closed
+     - pipeline model (age order invariant, cover of a killed entry after
+       pick), ``+test=miss_storm``
+   * - X1
+     - minor
+     - The plan sized both crossbars at 68 bits (data and NZCV) before the op
+       table fixed which flags are read. No op reads the flags of operand a or
+       the N, Z and V flags of operand b.
+     - Operand a's crossbar carries 64 bits and operand b's 65 (data and C).
+       The unread flag inputs of ``rf_rd_flags`` and ``res_in_flags`` are
+       stated in the interface specification.
+     - closed
+     - reference model, ``+test=random``, ``+test=directed`` (carry chains,
+       load flags)
+   * - P1
+     - serious
+     - The first placement of the top used a tile abstract of 75.006 by
+       74.520 um, while the tile's first placement has an 82.08 um die. Its
+       outline (355.806 by 177.660 um), channels, bumps and cell count do not
+       describe the design as built.
+     - Place the top again with the tile's 82.08 um abstract. The same
+       floorplan then gives 383.616 by 191.700 um, ratio 2.001, with channels
+       of 11.664 um between columns.
+     - open
+     - placement runs of the top, floorplan target script
+
+Checked and found sound by the reviewers: the bypass timing for consumers picked
+in P+1 and P+2, credit counting with two frees in one cycle, in-order pick
+switched on mid-traffic, clocks and port budgets by mode in the locked limits,
+routing layers, east-west and M7 track demand, inner-edge pin capacity on M3 and
+M5, and the port paths in LVT.

@@ -39,9 +39,11 @@ Figures in the views come from the runs recorded in runs/.
 Placement in the core
 =====================
 
-The outline is 2:1. At the planned tile side of 75 um it is 356 um wide and
-178 um high. The final size follows the tile side that the first synthesis
-fixes, and the LEF gives it. The block is designed for placement without
+The outline is 2:1 and follows from the tile side, which the LEF gives. The
+first placement of the top measured 355.806 by 177.660 um, but it was made with
+a tile abstract of 75.006 by 74.520 um. The tile's own first placement has an
+82.08 um die, for which the same floorplan gives 383.616 by 191.700 um. The
+outline in the hand-off LEF is the one to use. The block is designed for placement without
 rotation or mirroring, because its ports sit on the edges that face their
 neighbours.
 
@@ -84,7 +86,9 @@ Reset
 
 ``rst_n`` is asynchronous at the pin and is synchronized inside the block, so
 it needs no timing relation to ``clk``. It must stay low for at least 8 cycles
-of ``clk`` with ``clk`` running. Rename ignores credits while ``rst_n`` is low,
+of ``clk`` with ``clk`` running. The valid outputs are 0 from the fourth cycle
+after ``rst_n`` is first sampled low, and the first credit comes four cycles
+after it is first sampled high. Rename ignores credits while ``rst_n`` is low,
 and after it rises no neighbour presents a transfer before the first credit.
 The interface specification, section Reset, gives the cycles.
 
@@ -133,8 +137,10 @@ parity of each chain's length.
 
    * - Chains
      - Flops per chain
-   * - 0 to 15
-     - measured: see runs/
+   * - each of the 8 chains of a tile
+     - about 430 in the first placement of the tile
+   * - 0 to 15 of the top
+     - four tile chains and a share of the top's flops, not yet measured
 
 Shift runs at 100 MHz on ``scan_clk`` with ``test_mode`` and ``scan_en`` at 1.
 The SDC of mode ``shift`` gives the outside delays of the scan ports. Capture
@@ -147,7 +153,9 @@ The block has one supply pair, VDD and VSS. It is fed from bumps on a 50 um
 pitch over the whole block, alternating VDD and VSS, with pads 20 um across.
 Under the bumps the block has M9 straps, an M8 mesh, and M7 straps that land on
 the tiles' M6 power pins. The chip's bump map must put bumps of the right rail
-over the block's M9 straps.
+over the block's M9 straps. The first placement of the top has 28 bumps (7 by
+4, 14 of each rail) and feeds each pad at 6 points on the two M9 straps of its
+own net. The bump locations of the hand-off are those of the final outline.
 
 The static IR drop is signed off with the power virus as the workload, at most
 0.5% in a tile and 1.9% at the top per rail. The 2.4% in all is 3% at 1.25
@@ -173,14 +181,16 @@ Rename:
 Register file:
 
 - Returns reads two cycles after pick (one cycle after the request) on 16 read
-  ports and takes 8 write-backs a cycle. It need not write through.
+  ports and takes 8 write-backs a cycle. It need not write through. A read can
+  be presented for an op that the cluster cancels in the same cycle, and its
+  data is then ignored.
 - Takes the load unit's results itself and returns them to reads presented from
   W+3 on, with the flags set to 0000.
 
 Load unit:
 
 - Presents data, hit and miss exactly two cycles after each wake, on the same
-  port.
+  port. A miss or data with no wake two cycles earlier is ignored.
 - Wakes a missed tag again after the refill, no earlier than W+4, and wakes and
   completes squashed loads.
 - Presents no wake before the first credit after reset.

@@ -373,9 +373,10 @@ Configuration packets and mode registers
 
 A slot with opcode 31 is a configuration packet. Bits [15:8] give the new
 ``queue_disable[7:0]`` and bits [23:16] the new ``in_order_pick[7:0]``. Both
-registers are written. The other bits, the queue field included, are ignored. A
-packet takes no credit and no queue entry and does not count as naming a queue.
-When several slots of one cycle hold packets, the highest slot is taken.
+registers are written at the end of D+1 for a packet presented in D. The other
+bits, the queue field included, are ignored. A packet may come in any slot,
+takes no credit and no queue entry and does not count as naming a queue. When
+several slots of one cycle hold packets, the highest slot is taken.
 
 .. list-table:: Mode registers (top)
    :header-rows: 1
@@ -388,19 +389,20 @@ When several slots of one cycle hold packets, the highest slot is taken.
    * - ``queue_disable``
      - 8
      - 0
-     - A uop for queue q is discarded and its credit is returned. Ops already in
-       queue q are picked, killed, replayed and freed as usual.
+     - A uop for queue q that reaches the queue in its write cycle D+1 while
+       the bit is set is discarded, and its credit is returned. Ops already in
+       queue q are picked, killed, replayed and released as usual.
    * - ``in_order_pick``
      - 8
      - 0
      - Queue q picks only its oldest waiting entry, and only when that entry is
-       ready. An entry waits from its write until it is picked, and again after
-       a kill.
+       ready. An entry is waiting when it is valid, not picked and not in its
+       read cycle. An entry that is picked and waits for its release is not
+       waiting, and a killed entry is waiting again.
 
 A packet presented in cycle D applies to uops presented from D+1 on. Uops
 presented in D, in the same cycle as the packet, see the old modes. Picks up to
-D+1 follow the old ``in_order_pick`` and picks from D+3 on follow the new one. A
-pick in D+2 may follow either.
+D+1 follow the old ``in_order_pick`` and picks from D+2 on follow the new one.
 
 Credits
 =======
@@ -412,16 +414,18 @@ one uop per queue in a cycle, and none for a disabled queue. The section
 Requests that meet gives the outcome when one of these rules is broken.
 
 After reset every queue returns ``QUEUE_DEPTH`` credits in consecutive cycles,
-the same cycles in all eight queues. After that a queue returns one credit for
-every entry it frees and for every uop it discards because the queue is
-disabled. An entry is freed when its op can no longer be killed:
+the same cycles in all eight queues (see Reset). After that a queue returns one
+credit for every entry it releases and for every uop it discards because the
+queue is disabled. An entry is released when its op can no longer be killed:
 
-- in P, for an op whose load-dependency mask is empty at pick,
-- in P+3 otherwise, unless a kill reaches the op in P+3 or earlier.
+- at the end of P+1, for an op whose load-dependency mask is empty in P+1,
+- at the end of P+3 otherwise, unless a kill reaches the op in P+1, P+2 or P+3.
 
-A discarded uop counts as freed in D+1. A queue pulses ``disp_credit[q]`` in
-every cycle in which it holds a credit from an earlier cycle that it has not
-yet returned, so frees that coincide are returned one a cycle and none is lost.
+A discarded uop counts as released at the end of D+1. The credit for a release
+at the end of cycle X is pulsed in X+1 at the earliest, so in P+2, P+4 or D+2.
+A queue pulses ``disp_credit[q]`` in every cycle in which it holds a credit that
+it has not yet returned. Up to three credits can arise in one cycle (two
+releases and a discard), and they are returned one a cycle with none lost.
 
 Readiness reports
 =================
@@ -440,7 +444,9 @@ cluster reports each broadcast wake and each completed op.
      - P+1
      - Destination tag of the op picked by pipe i. ``disp_wake_spec`` is 1
        when the op depends, directly or through other ops, on a load whose kill
-       cycle (W+4) is P+1 or later, and 0 otherwise.
+       cycle (W+4) is P+1 or later, and 0 otherwise. The bit is 1 even when
+       that load hits in P+1. ``disp_wake_spec`` is defined only with the
+       valid.
    * - wake 8+l
      - W+1
      - Tag woken on load port l in W. ``disp_wake_spec`` is always 1.
@@ -455,7 +461,8 @@ cluster reports each broadcast wake and each completed op.
 
 Every op accepted into a queue is reported done exactly once. An op that is
 killed after its wake has no done report for that wake and is woken again when
-it is picked again.
+it is picked again. The wake of an op that the kill cancels in P+1 is still
+reported, with spec = 1, and no done report follows it.
 
 Tag states in rename
 --------------------
@@ -500,8 +507,11 @@ timing. Pipe p owns read ports 2p (source 1) and 2p+1 (source 2) and write-back
 port p.
 
 - ``rf_rd_valid[r]`` and ``rf_rd_tag[r]`` are presented in P+1, only for a
-  source that the op reads from the register file. ``rf_rd_data[r]`` and
+  source that the op reads from the register file. A read is also presented
+  for an op that the kill cancels in that cycle. ``rf_rd_data[r]`` and
   ``rf_rd_flags[r]`` must be returned in P+2.
+- Of ``rf_rd_flags`` the cluster reads only the C flag of port 2p+1 (source 2),
+  for ``ADC`` and ``SBB``. The other flag bits are not read.
 - A read presented in cycle t must return the value of the latest of these
   writes: a write-back presented in a cycle before t, or a load hit whose data
   was at the load port in W+2, where W+3 is not later than t. The register
@@ -520,12 +530,15 @@ Load unit
   value reaches a dependent picked in W+1 through the tile's load-return
   register, with flags 0000. Later dependents read the register file.
 - A miss (``ld_data_valid`` = 1, ``ld_miss`` = 1) kills, in W+4, every op woken
-  from the load in W+1 to W+4, directly or through other ops. A killed op is
+  from the load's broadcast in W+1, directly or through other ops. The
+  specification, section Kill, lists where the kill acts. A killed op is
   cancelled before it writes back, is not reported done, and goes back to
   waiting with the affected sources not ready.
 - After a miss the load unit wakes the same tag again after the refill, on any
-  port, no earlier than W+4. The new wake follows the same rules. A tag is
-  woken again only after its previous wake missed.
+  port, no earlier than W+4. A wake presented in W+3 would be broadcast in the
+  kill cycle, when the killed sources are still ready, and would be lost. The
+  new wake follows the same rules. A tag is woken again only after its previous
+  wake missed.
 - The load unit wakes and completes every load that rename has sent it,
   squashed loads included.
 - The load unit presents no wake before the cycle of the first credit after
@@ -536,15 +549,20 @@ Reset
 
 There is one clock domain and one reset, ``rst_n``. It is asynchronous at the
 pin and must stay low for at least 8 cycles of ``clk``, with ``clk`` running.
-Let R be the first cycle in which ``rst_n`` is sampled low.
+Let R be the first cycle at whose end ``rst_n`` is sampled low, and H the
+first cycle at whose end it is sampled high again. Inside the cluster ``rst_n``
+passes a two-flop synchronizer and one register stage, and the top and all eight
+tiles leave reset in the same cycle.
 
 - Ops in the cluster at R are lost. They may still write back, wake and return
-  credits up to R+4. From R+5 until the first credit every valid output
+  credits up to R+3. From R+4 until the first credit every valid output
   (``disp_credit``, ``disp_wake_valid``, ``disp_done_valid``, ``rf_rd_valid``,
   ``rf_wb_valid``) is 0.
 - Rename ignores ``disp_credit`` while ``rst_n`` is low and counts credits from
-  the first one after ``rst_n`` rises. That one comes within 8 cycles of the
-  first cycle in which ``rst_n`` is sampled high.
+  the first one after ``rst_n`` rises. Every queue pulses ``disp_credit`` in
+  each of the ``QUEUE_DEPTH`` cycles from H+4 on, which returns its
+  ``QUEUE_DEPTH`` credits. Credits for entries released in that time follow
+  these pulses.
 - Reset clears every queue and both mode registers. Rename restarts its tag
   states and credit counts from its own reset.
 - No transfer is presented on ``disp_*`` or ``ld_*`` before the cycle of the
@@ -567,50 +585,57 @@ queue or port, including requests that break a rule above.
      - The highest slot is written. The others are discarded and their credits
        are lost until reset. They never wake and are never reported done.
    * - A uop for a disabled queue.
-     - Discarded, and its credit is returned as for an entry freed in D+1. It
-       never wakes and is never reported done.
-   * - A uop presented without a credit, or for a full queue.
-     - Not allowed. The uop is discarded and no credit is returned for it.
+     - Discarded by the tile in D+1, and its credit is returned as for an
+       entry released at the end of D+1. It never wakes and is never reported
+       done.
+   * - A uop presented without a credit.
+     - Not allowed. The uop is written if its queue has a free entry, and
+       its release later returns a credit that rename never spent. A uop that
+       finds no free entry is dropped, and no credit is returned for it. The
+       credit count of that queue is not defined after either case.
    * - A configuration packet beside uops in one cycle.
      - The uops see the old modes. The packet takes no credit and names no
        queue.
    * - Several configuration packets in one cycle.
      - The highest slot is taken for both registers.
    * - ``queue_disable[q]`` set while ops wait in queue q.
-     - The waiting ops are picked, killed, replayed and freed as usual, and
+     - The waiting ops are picked, killed, replayed and released as usual, and
        their credits return. Only uops presented from D+1 on are discarded.
    * - ``in_order_pick[q]`` switched in mid-traffic.
-     - Picks from D+3 on follow the new setting and a pick in D+2 may follow
-       either. Ops picked before are not affected.
+     - Picks from D+2 on follow the new setting. Ops picked before are not
+       affected.
    * - A transfer on ``disp_*`` or ``ld_*`` before the first credit.
      - Not allowed. It may be dropped or taken, and the credit count and tag
        states that follow are not defined.
    * - ``ld_data_valid`` or ``ld_miss`` with no wake on that port two cycles
        earlier.
-     - No effect.
+     - No effect. The miss still reaches the tiles in W+3, but no op carries
+       that port's mask bit at that age.
    * - A load wake with ``ld_data_valid`` = 0 in W+2.
      - Not allowed. No kill and no done report follow. Dependents picked in
        the shadow take undefined values, and rename times the tag out.
    * - A kill in the cycle an entry is written.
      - Sources whose wake holds the missing load are written not ready,
-       whether they were woken from the wake copy or live.
+       whether the wake is in the wake copy or live, and wait for the
+       re-wake.
    * - A kill and a wake of the same tag in one cycle (the wake of an op picked
        in W+3 that depends on the missing load).
-     - The wake wakes nothing, in the queues or in the wake copy. It may still
-       appear on ``disp_wake_*``, always with spec = 1, and no done report
-       follows.
-   * - A kill and the free of the same entry in one cycle (an op picked in W+1
-       reaches P+3 in W+4).
+     - The wake wakes nothing, in the queues, in a dispatch write or in the
+       wake copy. It is reported on ``disp_wake_*`` with spec = 1, and no done
+       report follows.
+   * - A kill and the release of the same entry in one cycle (an op picked in
+       W+1 reaches P+3 in W+4).
      - The kill wins. The entry goes back to waiting and no credit is
        returned.
    * - A re-wake after a miss.
      - Presented in W+4 or later, it is broadcast after the kill and wakes the
        killed ops like a first wake. Presented earlier it is not allowed, and
        its dependents may wait forever.
-   * - Two frees in one cycle, or a free and a discard for a disabled queue.
-     - Both credits are returned, one a cycle.
+   * - Two releases in one cycle, and a discard for a disabled queue beside
+       them.
+     - Every credit is returned, one a cycle.
    * - A wake from the wake copy and a live wake for one source.
-     - The live wake sets the producer and the age. The two cannot name one
+     - The live wake sets the producer and the count. The two cannot name one
        tag while rename and the load unit keep the rules above.
    * - Both sources of a uop name the same tag.
      - One wake wakes both, and both take the same operand source.
@@ -689,7 +714,7 @@ from the top's, as the specification gives in section Tile port budgets.
      - 1
      - west
      - D+1
-     - A uop for this queue from the top's steering.
+     - A uop for this queue from the top's steering switch.
    * - ``disp_uop``
      - in
      - 64
@@ -701,13 +726,14 @@ from the top's, as the specification gives in section Tile port budgets.
      - 1
      - west
      - C
-     - Credit pulse, from a register.
+     - Credit pulse, from a register. The first after reset comes in the
+       second cycle after this pin's ``rst_n`` rises.
    * - ``mode_queue_disable``
      - in
      - 1
      - west
      -
-     - This queue's ``queue_disable`` bit.
+     - This queue's ``queue_disable`` bit, sampled in the write cycle D+1.
    * - ``mode_in_order``
      - in
      - 1
@@ -728,10 +754,11 @@ from the top's, as the specification gives in section Tile port budgets.
      - Destination tag of the own wake.
    * - ``wake_out_mask``
      - out
-     - 12
+     - 9
      - inner
      - P+1
-     - Load-dependency mask of the own wake (three ports by four ages).
+     - Load-dependency mask of the own wake, the OR of the op's source masks
+       in P+1.
    * - ``wake_in_valid``
      - in
      - 7
@@ -746,7 +773,7 @@ from the top's, as the specification gives in section Tile port budgets.
      - Their tags.
    * - ``wake_in_mask``
      - in
-     - 7 x 12
+     - 7 x 9
      - inner
      - K
      - Their masks.
@@ -773,7 +800,7 @@ from the top's, as the specification gives in section Tile port budgets.
      - 7 x 4
      - inner
      - P+4
-     - Their flags.
+     - Their flags. Only the C flag is read.
    * - ``ld_wake_valid``
      - in
      - 3
@@ -822,7 +849,7 @@ from the top's, as the specification gives in section Tile port budgets.
      - 2 x 4
      - inner
      - P+2
-     - Read flags.
+     - Read flags. Only the C flag of source 2 is read.
    * - ``rf_wb_valid``
      - out
      - 1
@@ -849,7 +876,13 @@ from the top's, as the specification gives in section Tile port budgets.
      - Result flags.
 
 The inner edge is the tile's north edge in its own frame. The north row is
-mirrored, so that this edge faces the centre channel in both rows. The bit
-order inside
-``wake_out_mask`` and ``wake_in_mask`` is the tile's own and is the same in
-every copy.
+mirrored, so that this edge faces the centre channel in both rows. The west
+edge pins are on M4. The inner edge pins are bit-sliced, with bit b of every
+bus at the same offset.
+
+Bit 3l + k of ``wake_out_mask`` and of each element of ``wake_in_mask`` is set
+when the op depends, directly or through other ops, on the wake that load port
+l broadcast k + 1 cycles before the mask is read (k = 0 to 2). A receiving tile
+ages the mask by one as it captures it, and ignores a wake whose bit (l, 2) meets
+a miss of port l in that cycle. The same encoding holds in every copy of the
+tile.

@@ -53,7 +53,8 @@ at the end of cycle X-1. Results are 64 data bits with four flags (NZCV).
      - The grant reads the entry. The destination tag is broadcast to all
        queues as the wake and reported on ``disp_wake_*``. Source tags that
        need the register file go out on ``rf_rd_tag``. The one-hot operand
-       selects and the payload are registered.
+       selects and the payload are registered. An op with an empty
+       load-dependency mask releases its entry.
    * - P+2
      - operand
      - Register file data arrives and is registered in the tile.
@@ -82,53 +83,114 @@ replicated integer one).
 Operand sources
 ---------------
 
-Each crossbar selects among 21 sources: RS1 and RS2 of all eight pipes, the
-three load-return registers, the register read and the immediate. At wakeup the
-queue records the producer of each source (a pipe, counted relative to its own,
-or a load port) and then counts the cycles since the wake. At pick it turns the
-two into the one-hot select.
+Each tile has two one-hot crossbars with 21 sources: RS1 and RS2 of all eight
+pipes, the three load-return registers, the register read and the immediate.
+For every waiting source the queue records the producer as a wake index and
+counts the cycles since that wake. At pick the two give the select.
 
-.. list-table:: Source of an operand by pick cycle
+.. list-table:: Producer index
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 20 80
+
+   * - Index
+     - Producer
+   * - 0
+     - own pipe
+   * - 1 to 7
+     - other pipe j = index - 1, which is pipe (p + 1 + j) mod 8 in tile p
+   * - 8 to 10
+     - load port 0 to 2
+
+The count is 0 in the cycle of the wake and saturates at 3. A source presented
+ready by rename starts at 3. The source that an operand takes is set by the
+count in the pick cycle.
+
+.. list-table:: Operand source by count at pick
+   :header-rows: 1
+   :widths: 25 15 60
 
    * - Producer
-     - Consumer picked in
+     - Count
      - Source
-   * - ALU op woken in cycle K (its P+1)
-     - K
+   * - ALU op
+     - 0
      - RS1 of the producer's pipe
-   * - ALU op woken in cycle K
-     - K+1
+   * - ALU op
+     - 1
      - RS2 copy of the producer's pipe
-   * - ALU op woken in cycle K
-     - K+2
+   * - ALU op
+     - 2
      - none, the source is held out of pick
-   * - ALU op woken in cycle K
-     - K+3 or later
+   * - ALU op
+     - 3
      - register file
-   * - load whose wake is broadcast in W+1
-     - W+1
+   * - load port
+     - 0
      - load-return register of that port
-   * - load whose wake is broadcast in W+1
-     - W+2 or later
+   * - load port
+     - 1 to 3
      - register file
-   * - source presented ready by rename
-     - any
+   * - presented ready
+     - 3
      - register file
    * - immediate
-     - any
+     -
      - immediate
 
 The register file is not assumed to write through. A write-back presented in
-P+4 is returned only to reads presented from P+5 on, and a consumer picked in
-K+2 would present its read in P+4. That cycle is the hole: no source covers it,
-so the queue holds the source out of pick for exactly that cycle.
+P+4 is returned only to reads presented from P+5 on, and a consumer picked at
+count 2 would present its read in P+4. That cycle is the hole, and the queue
+holds the source out of pick for exactly that cycle.
+
+The select is formed in P+1 from the entry read, registered at the end of P+1
+and again at the end of P+2, and drives the crossbars in P+3. It is one-hot over
+21 bits.
+
+.. list-table:: Select bits
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Source
+   * - [7:0]
+     - RS1 by relative pipe, bit 0 the own pipe
+   * - [15:8]
+     - RS2 by relative pipe, bit 8 the own pipe
+   * - [18:16]
+     - load-return register by port
+   * - [19]
+     - register read
+   * - [20]
+     - immediate
+
+The RS2 copy of another pipe is loaded three cycles after that pipe's wake,
+whether or not its op was killed, so that it holds the RS1 value of P+4 in P+5.
+The own RS2 is loaded from the valid of RS1. The load-return register of a port
+is loaded two cycles after the tile sees the load wake, at the end of W+3, on a
+hit and on a miss alike.
+
+Crossbar width
+--------------
+
+The crossbar of operand a carries 64 data bits, and that of operand b carries
+64 data bits and the carry flag, 65 bits in all. No op reads the flags of
+operand a or the N, Z and V flags of operand b. ``ADC`` and ``SBB`` read only the
+carry of operand b, and for them the data select of operand b is cleared and the
+carry select is used instead. Both crossbars were first sized at 68 bits (data
+and four flags), before the op table fixed which flags are read. The change
+saves three bit-slices of 21 sources in operand b and four in operand a.
+
+The carry inputs of the load-return registers and of the immediate are tied to
+0 at the crossbar, which gives every load result and the immediate the flags
+0000. The flag bits of ``rf_rd_flags`` other than the carry of source 2, and the
+N, Z and V bits of ``res_in_flags``, are therefore not read by the tile.
 
 Flags are formed inside each functional unit ahead of the result select, with
 the zero flag of add and subtract taken from the operands. The reference
 integer unit takes its zero flag from the final result, but here that adds
-about 145 ps to the result loop, which then does not fit.
+about 145 ps to the result loop, which then does not fit. Opcode bit 4 is
+ignored in the tile, so opcodes 16 to 30 act as 0 to 14 and 15. Only the top
+decodes opcode 31.
 
 Oldest-first pick
 -----------------
@@ -138,8 +200,13 @@ one. The reference scheduler also picks its oldest ready op first, from an
 ancestry table, and falls back to physical order for the others (*40-Entry
 Unified Out-of-Order Scheduler and Integer Execution Unit for the AMD Bulldozer
 x86-64 Core*, section on the integer scheduler). Here the whole order is kept.
-In in-order mode a queue grants only its oldest waiting entry, and only when it
-is ready. An entry stays in the age order from its write until it is freed.
+An entry enters the age order when it is written and leaves it when it is
+released. A killed entry keeps its place.
+
+An entry is waiting when it is valid, not issued and not in its read cycle. In
+in-order mode the queue finds the oldest waiting entry and grants it only if it
+is ready. Entries that are picked and wait for their release are not waiting,
+so they do not block the queue.
 
 Loads and the miss kill
 =======================
@@ -164,11 +231,13 @@ flags 0000.
        Dependents can be picked.
    * - W+2
      - Data, ``ld_data_valid`` and ``ld_miss`` at the load port, registered at
-       the north edge.
+       the north edge. The top forms the miss as ``ld_data_valid`` and
+       ``ld_miss``.
    * - W+3
-     - Data and hit or miss reach every tile and are registered there. A hit is
-       reported on ``disp_done_*``. The register file returns the load's value
-       from this cycle.
+     - Data and miss reach every tile. The tile registers the miss and loads
+       the load-return register at the end of the cycle. A hit is reported on
+       ``disp_done_*``. The register file returns the load's value from this
+       cycle.
    * - W+4
      - A miss kills its dependents. The load-return register feeds the
        dependent picked in W+1.
@@ -177,46 +246,90 @@ Load-dependency mask
 --------------------
 
 An op woken from a load can be picked before the load is known to hit. Each
-waiting source, each in-flight op and each wake therefore carries a
-load-dependency mask of twelve bits: three load ports by four ages. For each
-port the mask records which of that port's wakes of the last four cycles, the
-current one included, the op depends on, directly or through other ops. A load
-wake sets its own bit, an ALU wake carries its op's mask, and an entry's mask is
-the union of the masks of its sources. A bit is dropped after the kill cycle of
-its load (W+4), when that load can no longer miss.
+waiting source, each in-flight op and each ALU wake therefore carries a
+load-dependency mask of nine bits, three load ports by three ages. Bit 3l + k
+is set when the op depends, directly or through other ops, on the wake that
+load port l broadcast k + 1 cycles earlier (k = 0 to 2). The mask ages every
+cycle. Bit k = 2 is compared with the kill of its port and then dropped, because
+that load can no longer miss.
 
-Three ages cover the shadow from W+1 to W+3. The fourth covers the registered
-copy of recent wakes that the dispatch window reads, and a wake in the kill
-cycle itself from an op picked in W+3.
+A load wake gives its consumer bit (l, 0) from the next cycle. An ALU wake
+carries the mask of its op, and a consumer captures it aged by one. An entry's
+mask is the union of its sources' masks. Every stored mask is kept aged to the
+cycle in which it is read, and this includes the registered wake copy of the
+dispatch window. The copy therefore needs no age of its own, and three ages cover
+the shadow from W+1 to W+4.
+
+The models count ages from the broadcast instead: age 0 is W+1, which only the
+live wake bus carries, and the kill in W+4 matches age 3. Age a of the models is
+bit k = a - 1 of the RTL.
+
+The mask of an op is formed in P+1 as the union of its sources' masks in that
+cycle, and it goes out as ``wake_out_mask`` with the wake. It leaves out a bit
+that resolved without a kill in P, and it keeps a bit that resolves in P+1 even
+if that load hits.
 
 Kill
 ----
 
-Hit or miss reaches every tile registered at the end of W+3, and the kill acts
-in W+4. A miss kills every op woken from the missing load in the shadow,
-directly or through another op:
+Hit or miss reaches every tile and is registered at the end of W+3, and the kill
+acts in W+4, three cycles after the broadcast. It acts on every bit (l, 2) of a
+port l that missed, at the following places.
 
-- an op in flight is cancelled before it writes RS1, so it neither writes back
-  nor is reported done,
-- its queue entry goes back to waiting, with the sources whose mask holds the
-  load marked not ready,
-- a wake whose mask holds the load wakes nothing in the kill cycle, in the
-  queues or in the wake copy,
-- an entry written in the kill cycle takes the kill like one already in the
-  queue.
+.. list-table:: Where the kill acts in W+4
+   :header-rows: 1
+   :widths: 30 70
 
-The load unit wakes the same tag again after the refill, and the killed ops are
-woken again from that wake. Ops that do not depend on the load are not touched.
+   * - Place
+     - Action
+   * - queue sources
+     - A source that carries the bit goes not ready and its mask is cleared.
+       The other source of the entry keeps its producer, count and mask.
+   * - picked entries
+     - An entry picked in W+1, W+2 or W+3 that carries the bit goes back to
+       waiting and keeps its place in the age order. It is not released.
+   * - ops in flight
+     - The op picked in W+1 (in execute) does not write RS1, so it has no
+       write-back and no done report. The ops picked in W+2 (operand) and W+3
+       (read) are cancelled.
+   * - the pick
+     - A source that carries the bit is not ready in W+4. A pick in W+5 or later
+       cannot carry the bit.
+   * - live wakes
+     - The wake of the op picked in W+3 goes out in W+4 with its mask and is
+       reported with spec 1. No queue and no dispatch write takes it.
+   * - the wake copy
+     - A live wake killed in W+4 is not loaded into the copy. A wake in the copy
+       whose bit is killed in W+4 is ignored by the dispatch write of W+4.
+   * - dispatch write
+     - An entry written in W+4 takes neither a killed live wake nor a killed
+       copy. Its source is written not ready and waits for the re-wake.
 
-Freeing entries and credits
----------------------------
+A wake of the op picked in W+3 that is killed this way is still reported on
+``disp_wake_*`` with spec 1, and no done report follows, so rename times the tag
+out. The register read of an op picked in W+3 is still presented in W+4.
 
-An entry is freed, and its credit returned, once its op can no longer be
-killed. An op whose mask is empty at pick frees its entry in P. Any other op
-frees its entry in P+3 unless a kill reaches it in P+3 or earlier, since its
-youngest load is resolved in P+3 at the latest. Each tile counts freed entries
-and returns them as credit pulses, one a cycle, so two frees in one cycle both
-return. After reset every queue returns ``QUEUE_DEPTH`` credits, one a cycle.
+The load unit wakes the same tag again after the refill, no earlier than W+4,
+and the killed ops are woken again from that wake. A re-wake broadcast in the
+kill cycle would find the killed source still ready and be lost, so W+4 at the
+load port, broadcast in W+5, is the earliest. Ops that do not depend on the load
+are not touched.
+
+Entry release and credits
+-------------------------
+
+An entry is released once its op can no longer be killed. The mask read in P+1
+decides. An op whose mask is empty in P+1 releases its entry at the end of P+1.
+Any other op releases its entry at the end of P+3, unless a kill reaches it in
+P+1, P+2 or P+3. Its youngest bit resolves in P+3 at the latest.
+
+Each tile counts released entries and discarded uops in a counter and returns
+them as credit pulses, one a cycle, from a register. The first pulse for a
+release comes one cycle after it at the earliest (P+2 or P+4). A tile can
+return three credits in one cycle (two releases and a discard), and every one of
+them is sent. After reset the counter holds ``QUEUE_DEPTH``, so the first
+``QUEUE_DEPTH`` credits go out one a cycle like any others. The first pulse
+comes in the second cycle after the tile's ``rst_n`` rises.
 
 Readiness at dispatch
 =====================
@@ -231,14 +344,41 @@ tags of loads that hit. Rename's tag states, their due cycles and the rules for
 presenting ready bits are given in the interface specification, section
 Readiness reports.
 
+The speculative bit of an ALU wake is the OR of the op's mask in P+1. It
+includes the bit that resolves in P+1, because a wake that the kill cancels in
+that cycle must not reach rename as ready. The speculative bit of a load wake is
+always 1.
+
 A uop presented in cycle D is registered at the top, steered in D+1 and written
 into its queue at the end of D+1. Rename knows the reports only up to D-1, so
 each tile compares the not-ready sources of an incoming uop with the wakes of D
 (a registered copy in the tile) and of D+1 (the live broadcast). The entry can
-first be picked in D+2. A source woken live by an ALU op (K = D+1) then takes
-RS2. One woken from the copy (K = D) meets the hole in D+2, so it is picked in
-D+3 or later and reads the register file. A source woken by a load in either
-cycle reads the register file.
+first be picked in D+2.
+
+.. list-table:: Sources caught by the dispatch window
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Caught from
+     - Count written
+     - Effect
+   * - live wake of an ALU op (D+1)
+     - 1
+     - Takes RS2 if picked in D+2.
+   * - wake copy of an ALU op (D)
+     - 2
+     - Held out of pick in D+2, register file from D+3.
+   * - live wake or copy of a load
+     - 1 or 2
+     - Reads the register file. The load return only serves a pick in W+1.
+
+When both catch a source, the live wake sets the producer and count.
+
+Entries are allocated at the lowest free index. A uop that finds no free entry
+has come without a credit. It is dropped, and no credit is returned for it.
+``mode_queue_disable`` is sampled in the write cycle D+1. A uop that meets it
+is discarded, and its credit is returned as for an entry released at the end of
+D+1.
 
 A speculative tag that is not reported done on its due cycle returns to "not
 broadcast" in rename. A consumer that arrives after a miss therefore enters its
@@ -259,26 +399,33 @@ Units
    * - Unit
      - Contents
    * - issue queue
-     - ``QUEUE_DEPTH`` entries (20) of tags, ready bits, producer and age of
-       each source, load-dependency mask and payload. Wakeup compare of each
-       source against 8 ALU and 3 load wakes. Age-matrix picker, free list and
-       credit counter.
+     - ``QUEUE_DEPTH`` entries (20) of tags, ready bits, producer and count of
+       each source, load-dependency masks and payload. Wakeup compare of each
+       source against 8 ALU and 3 load wakes. Age-matrix picker and the
+       release logic.
    * - dispatch write
-     - Entry allocation and the window compare against the wake copy and the
-       live wakes.
+     - Entry allocation at the lowest free index, and the window compare
+       against the wake copy and the live wakes.
    * - operand stage
-     - Register-read and select registers, three load-return registers, RS2
-       copies of all eight pipes.
+     - Register-read, select and payload registers, three load-return
+       registers, RS2 copies of all eight pipes.
    * - operand crossbar
-     - Two 21-source one-hot AND-OR selects of 68 bits (data and flags).
+     - One-hot AND-OR selects over 21 sources: 64 bits for operand a, 64 bits
+       and the carry for operand b.
    * - ALU
      - Add, subtract, add with carry, subtract with borrow, and, or, xor,
        and-not, logical and arithmetic shifts, rotates, signed and unsigned
        set-less-than and move. NZCV flags are formed in each unit.
-   * - result stages
-     - RS1 with its write-back port, and the wake output.
+   * - result stage
+     - RS1 with its write-back port and the result broadcast.
    * - kill
-     - Mask aging, cancel of in-flight ops, entry and wake-copy kill.
+     - Miss register, mask aging, cancel of in-flight ops.
+   * - credits
+     - Counter of released entries and discards, credit pulse register.
+
+The grant is registered twice. One copy reads the destination tag and masks
+for the wake and the other reads the rest of the entry, which keeps the load on
+the wake loop light. Synthesis keeps both.
 
 .. list-table:: Units of the top ``kudus_exu``
    :header-rows: 1
@@ -287,22 +434,42 @@ Units
    * - Unit
      - Contents
    * - dispatch steering
-     - Input registers, configuration packet decode, the 8 by 8 slot-to-queue
-       switch by the uop's queue field.
+     - Queue decode and highest-slot grant in D, registered with the uops.
+       One-hot 8 by 8 switch in D+1. Every tile receives the whole 64-bit uop.
+   * - configuration decode
+     - Highest slot with opcode 31, held in a register at the end of D.
    * - mode registers
-     - ``queue_disable[7:0]`` and ``in_order_pick[7:0]``.
+     - ``queue_disable[7:0]`` and ``in_order_pick[7:0]``, written at the end
+       of D+1.
    * - readiness reports
      - ``disp_wake_*`` from the tiles and the north registers, ``disp_done_*``
        from the write-backs and the load hits.
    * - load interface
-     - North-edge registers for wake, hit or miss and data, and the
-       distribution of kill and data to every tile.
+     - North-edge registers for wake, miss, data and the hit report, and the
+       distribution of wake, miss and data to every tile.
    * - wiring
      - Result and wake broadcast, rotated per tile so that every tile sees
        itself as pipe 0, and the register file and load ports of each tile.
    * - clock and reset
      - Clock mux (``test_mode`` selects ``scan_clk``), reset synchronizer and
-       the reset register stage in front of each tile.
+       nine reset register stages.
+
+Steering does not read ``queue_disable``. A uop for a disabled queue is
+delivered to its tile, which discards it and returns its credit. Configuration
+packets are recognized by opcode 31 in any slot, whatever their queue field, and
+never count as naming a queue. A packet of cycle D is written to the mode
+registers at the end of D+1, so the uops of its own group, which are written at
+the end of D+1 too, see the old modes.
+
+The miss sent to the tiles is ``ld_data_valid`` and ``ld_miss`` of W+2,
+without a check for a wake in W. A miss with no wake has no effect, because no
+op then carries that port's bit at that age. ``ld_data`` is registered every
+cycle. ``disp_done_valid[8+l]`` is raised in W+3 when a wake came in W and W+2
+had ``ld_data_valid`` and no miss, and its tag is the wake's.
+``disp_wake_spec[8+l]`` is always 1, and ``disp_wake_spec[p]`` is the OR of
+``wake_out_mask`` of pipe p, meaningful only with the valid.
+``disp_done_valid[p]`` and ``disp_done_tag[p]`` are the same nets as
+``rf_wb_valid[p]`` and ``rf_wb_tag[p]``.
 
 There are no SRAMs. Clock gates, the clock mux and synchronizers are behind the
 wrappers ``clock_gate``, ``clock_mux`` and ``sync_cell``. Queue control,
@@ -312,6 +479,10 @@ each by the valid of the op that loads it.
 
 Floorplan
 =========
+
+Figures marked as measured in this section come from the first synthesis and
+the first placement of the tile and of the top. The formulas are those of the
+plan and hold for any tile side.
 
 Tile size
 ---------
@@ -324,17 +495,40 @@ area and with it t. Placed instances are reported against 23,000 (tile) and
 13,000 (top), and ``QUEUE_DEPTH`` (14 to 28) is set after the first synthesis to
 come nearest the estimate.
 
+.. list-table:: Tile size, measured
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Item
+     - Value
+   * - first synthesis, ``QUEUE_DEPTH`` = 20
+     - 20,436 cells, 3,445 of them registers
+   * - core, sized at 52% from the first synthesis
+     - 81.00 um square
+   * - die
+     - 82.08 um square
+   * - first placement
+     - 23,672 instances, 50.4% utilization
+   * - threshold voltages in the first placement
+     - SLVT 9.8%, LVT 30.8%, RVT 59.3% of cells
+   * - scan in the first placement
+     - 8 chains of about 430 flops, ``scan_en`` tree of 7 levels
+
+The first placement is 2.9% above the estimate of 23,000, so ``QUEUE_DEPTH``
+stays at 20.
+
 Top outline
 -----------
 
 The tiles are placed in two rows of four. Pipes 0 to 3 form the south row from
-west to east and pipes 4 to 7 the north row. The north row is mirrored about the
-x axis, so that the inner edge of every tile faces the centre channel. The three
-channels between the columns and the centre channel between the rows are 12 um
-wide and carry only routing and the top's repeaters. Around the tiles, a west
-strip of W = 20 um holds dispatch steering, the mode registers, the clock mux
-and the reset synchronizer, a north strip of N = 10 um holds the load
-registers, and a south strip of S = 6 um holds the register file port buffers.
+west to east and pipes 4 to 7 the north row. The south row is placed R0 and the
+north row MX, mirrored about the x axis, so that the inner edge of every tile
+faces the centre channel. The three channels between the columns and the centre
+channel between the rows are at most 12 um wide and carry only routing and the
+top's repeaters. Around the tiles, a west strip of W = 20 um holds dispatch
+steering, the mode registers, the clock mux and the reset synchronizer, a north
+strip of N = 10 um holds the load registers, and a south strip of S = 6 um holds
+the register file port buffers.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -357,21 +551,59 @@ The width is exactly twice the height for any t, so the strips and not the tile
 set the 2:1 ratio. The area outside the tiles takes the top's 13,000 instances,
 about 1,600 um2 of cells at the tile's mean cell size.
 
+The floorplan places the tiles on a 0.432 um grid in x, common to the sites and
+the M3 and M5 tracks, and on a 2.16 um grid in y, common to the rows and the M4
+tracks, so that every tile pin lands on a top track. The strips are rounded up
+and the channels down to these grids, and the mirrored row moves down to the
+next height at which its M4 tracks meet the top's.
+
+.. list-table:: Top outline in the first placement of the top, measured
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Item
+     - Value
+   * - die
+     - 355.806 x 177.660 um, ratio 2.003
+   * - strips
+     - west 20.304 um, south 6.480 um, north 10.260 um
+   * - tile x positions
+     - 20.304, 107.136, 193.968 and 280.800 um
+   * - tile rows
+     - south row R0 at y 6.480 um, north row MX at y 92.880 um
+   * - channels
+     - 11.826 um between columns, 11.880 um at the centre
+   * - first synthesis of the top
+     - 3,787 cells, 904 of them registers
+   * - first placement of the top
+     - 16,960 standard cells, mostly port buffers and repeaters
+
+The first placement of the top was made with a tile abstract of
+75.006 x 74.520 um, from before the tile's own first placement, and not with
+the 82.08 um die. With the 82.08 um tile the same floorplan gives
+383.616 x 191.700 um (ratio 2.001), with channels of 11.664 um between columns
+and 10.800 um at the centre before the mirrored row is moved onto the M4 grid.
+The top's placement must be repeated with that abstract before its figures are
+used.
+
 Pins
 ----
 
 Every tile pin except those of dispatch (with the mode bits), test, clock and
 reset is placed on the inner edge, because the broadcast, the load wakes and
-data and the register file all meet there. The others are on the west edge,
-toward the dispatch strip. Inside the tile the crossbar, ALU and result stages
-sit along the inner edge, the wakeup compare and picker behind them, and the
-entry payload toward the outer edge.
+data and the register file all meet there. The inner edge is the tile's north
+edge in R0. The others are on the west edge, on M4, toward the dispatch strip.
+Inside the tile the crossbar, ALU and result stages sit along the inner edge,
+the wakeup compare and picker behind them, and the entry payload toward the
+outer edge.
 
-The inner edge carries about 1,165 pins: 544 result bits and 168 wake bits
-(tag, valid and mask) in and out, 222 from the load interface and 231 of the
-register file. The edge is horizontal and its pins use M3 (36 nm pitch) and M5
-(48 nm pitch), about 2,080 and 1,560 tracks over 75 um. At one pin every other
-track there are about 1,820 places, so the edge is about two thirds full.
+The inner edge carries about 1,140 pins: 544 result bits and 144 wake bits
+(valid, tag and mask) in and out, 222 from the load interface and 231 of the
+register file. Its pins use M3 (36 nm pitch) and M5 (48 nm pitch), about 2,280
+and 1,710 tracks over 82.08 um. At one pin every other track there are about
+2,000 places, so the edge is under 60% full. The pins are bit-sliced: bit b of
+every bus on the inner edge sits at the same offset, which keeps the crossbar's
+bit-slices short. Control pins come first from the west.
 
 Top ports are placed by edge: dispatch, test, clock and reset on the west,
 register file on the south and load unit on the north.
@@ -379,24 +611,23 @@ register file on the south and load unit on the north.
 Layers
 ------
 
-Tiles route on M1 to M6. Every third M6 track over a tile is kept free for the
+Tiles route on M1 to M6. One M6 track in three over a tile is kept free for the
 top, as blockage bands that the tile abstract shows, and carries the top's
-horizontal result and wake broadcast. The tile's M6 power straps stay clear of
-those tracks. The top routes up to M7, and its vertical traffic (register file
-to the north row, load data and kill to the south row) crosses the tiles on M7.
-M8 and M9 carry only power.
+horizontal result and wake broadcast. The first placement of the tile has 54
+bands of 8 tracks in every 24, across the full width. The tile's M6 power
+straps stay clear of those tracks. The top routes up to M7, and its vertical
+traffic (register file to the north row, load data and miss to the south row)
+crosses the tiles on M7. M8 and M9 carry only power.
 
 The tiles' pins and reserved tracks must fall on the top's routing grid in both
-orientations. The tile origins are therefore placed on the M3 and M5 grids in x,
-and the mirrored row is offset in y so that its M6 tracks (64 nm pitch) land on
-the top's.
+orientations, which the placement grids above ensure.
 
-At t = 75 um a tile spans about 1,170 M6 tracks, of which 390 are reserved. The
-busiest east-west cut lies between the first and second columns, where the
-broadcast of all eight pipes (712 bits) and the dispatch buses of the six tiles
-further east (about 410 bits) cross. Against these 1,120 wires stand the
-reserved M6 tracks of both rows (780) and M4 and M6 in the centre channel
-(about 440), about 1,220 in all. M2 in the centre channel is the remaining
+At t = 82.08 um a tile spans about 1,280 M6 tracks, of which 432 are reserved.
+The busiest east-west cut lies between the first and second columns, where the
+broadcast of all eight pipes (688 bits) and the dispatch buses of the six tiles
+further east (about 410 bits) cross. Against these 1,100 wires stand the
+reserved M6 tracks of both rows (864) and M4 and M6 in the centre channel
+(about 400), about 1,260 in all. M2 in the centre channel is the remaining
 reserve.
 
 Clocking
@@ -405,7 +636,8 @@ Clocking
 The core clock ``clk`` has a period of 1111 ps. The test clock ``scan_clk`` has
 a period of 10 ns and is asynchronous to ``clk``. The two meet only in
 ``clock_mux`` in the west strip, where ``test_mode`` selects ``scan_clk``. The
-mux output clocks every register of the cluster, the tiles included.
+mux output clocks every register of the cluster, the tiles and the reset
+synchronizer included.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -435,17 +667,20 @@ Reset
 
 There is one functional clock domain and one reset, ``rst_n``, active low. It is
 asynchronous at the pin and enters a two-flop synchronizer (``sync_cell``) in
-the west strip, followed by a register stage in front of each tile. Every
-register has a synchronous reset or none, because the ASAP7 scan flops have no
-asynchronous reset. The clock must run while ``rst_n`` is low.
+the west strip. The synchronizer drives nine register stages, one placed beside
+each tile and one for the top's own registers, so the top and the tiles enter
+and leave reset in the same cycle. Every register has a synchronous reset or
+none, because the ASAP7 scan flops have no asynchronous reset. The clock must
+run while ``rst_n`` is low.
 
-The synchronizer and the register stage keep the tiles running for about three
-cycles after ``rst_n`` falls, so ops still complete and return credits in that
-time. The minimum low time of 8 cycles covers that pipeline with margin, and
-rename ignores credits while ``rst_n`` is low. After ``rst_n`` rises the tiles
-leave reset together and every queue returns its credits. The first credit
-marks the end of reset at every port. The interface specification, section
-Reset, gives the rules.
+Counting rising edges of ``clk`` from the first one that samples the new level
+of ``rst_n`` as edge 1, the valid outputs are 0 from edge 4 after ``rst_n``
+falls, and the first credit pulse follows edge 4 after ``rst_n`` rises. Until
+edge 4 after the fall, ops in flight may still write back, wake and return
+credits. The minimum low time of 8 cycles covers that pipeline with margin, and
+rename ignores credits while ``rst_n`` is low. The first credit marks the end of
+reset at every port. The interface specification, section Reset, gives the
+cycles as the neighbours see them.
 
 Scan
 ====
@@ -468,8 +703,24 @@ Power grid
 The tile grid has M1 and M2 rails, M3 and M5 straps, denser over the crossbar
 and ALU, and M6 straps that are the tile's power pins. The top has M7 straps
 over the tiles that land on the tile's M6 straps, an M8 mesh, and M9 straps
-under bumps on a 50 um pitch over the whole block, VDD and VSS alternating. At
-the 356 by 178 um outline that is about seven columns by three rows of bumps.
+under bumps on a 50 um pitch over the whole block, VDD and VSS alternating.
+
+.. list-table:: Top grid and bumps in the first placement of the top, measured
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - M7
+     - straps 0.544 um wide at 10.8 um pitch, over the tiles' M6 power pins
+   * - M8
+     - mesh of 1.6 um straps at 10 um pitch
+   * - M9
+     - 1.6 um straps, two of the pad's own net under every bump pad
+   * - bumps
+     - 28, 7 by 4 at 50 um, VDD and VSS alternating, 14 of each
+   * - feed points
+     - 168, three on each of the two own-net M9 straps under every 20 um pad
 
 Static IR drop
 --------------
@@ -534,9 +785,10 @@ for data and setup.
        age-matrix pick, grant register setup
      - about 860 ps in LVT
 
-The farthest pair of pipes (0 and 7) is 3 x (t + 12) = 261 um apart in x and one
-channel apart in y. The 400 um of the result loop allows for detours, and the
-wake loop adds the run from the inner edge to the wakeup compare.
+The farthest pair of pipes (0 and 7) is 3 x (t + 12), about 282 um, apart in x at
+t = 82.08 um and one channel apart in y. The 400 um of the result loop allows
+for detours, and the wake loop adds the run from the inner edge to the wakeup
+compare.
 
 Port budgets
 ------------
@@ -573,63 +825,107 @@ Tile port budgets
 -----------------
 
 The tile is timed alone with port budgets derived from the top's, and the
-derived values are kept in the tile's own sign-off configuration. For each tile
-port, the outside part is the top's budget for the top port it connects to
-plus the delay of the top's wire and buffers between that port and the tile
-pin. Where a top register sits in between, the outside part is that register's
-clock-to-output time plus the wire to the tile pin. For the ports between tiles
-(``res_*``, ``wake_*``) the loop budget is shared between the driving tile, the
-top's wire and the receiving tile. The top wire delays are taken from the placed
-top.
+derived values are kept in the tile's own constraints. The outside part of a
+tile port is the top's budget for the top port it connects to, or the share of
+the sending tile where the port comes from another tile, plus the top's wire
+and buffers to the tile pin. Where a top register sits in between, it is that
+register's clock-to-output time plus the wire. For the ports between tiles
+(``wake_*``, ``res_*``) the cycle is shared between the sending tile, the top's
+wire and the receiving tile, so that each loop sums to one cycle.
 
-.. list-table:: Tile port budgets (``exu_pipe``, mode ``func``)
+.. list-table:: Tile port budgets (``exu_pipe``, mode ``func``, ps)
    :header-rows: 1
-   :widths: 30 20 25 25
+   :widths: 22 9 41 14 14
 
    * - Tile ports
-     - Source
+     - Cycle
+     - Outside the tile
      - Input delay
      - Output delay
    * - ``disp_valid``, ``disp_uop``
-     - top steering register
-     - derived: see runs/
+     - D+1
+     - top input register about 50, steering switch about 150, about 350 um
+       to the farthest tile about 200, and margin
+     - 450
      -
    * - ``disp_credit``
-     - top port, 445 ps
      -
-     - derived: see runs/
-   * - ``wake_out_*``
-     - top port and other tiles
+     - west wire about 200 and the top's 445 ps budget
      -
-     - derived: see runs/
+     - 650
+   * - ``mode_*``, ``rst_n``
+     -
+     - top register and wire
+     - 300
+     -
    * - ``wake_in_*``
-     - other tiles
-     - derived: see runs/
+     - P+1
+     - sending tile's grant and tag read (250) and up to 500 um of top wire
+       (250)
+     - 500
      -
-   * - ``res_out_*``, ``rf_wb_*``
-     - other tiles, top port 500 ps
+   * - ``wake_out_*``
+     - P+1
+     - top wire (250) and the receiving tile's 611, so the tile keeps 250
      -
-     - derived: see runs/
+     - 861
    * - ``res_in_*``
-     - other tiles
-     - derived: see runs/
+     - P+4
+     - sending tile's RS1 to pin (150) and up to 400 um of top wire (200)
+     - 350
+     -
+   * - ``res_out_*``
+     - P+4
+     - top wire (200) and the receiving tile's 761, so the tile keeps 150
+     -
+     - 961
+   * - ``ld_wake_*``
+     - W+1
+     - north register and 100 to 250 um to the centre channel
+     - 300
+     -
+   * - ``ld_miss``
+     - W+3
+     - north register
+     - 400
+     -
+   * - ``ld_data``
+     - W+3
+     - north register, straight into the load-return register
+     - 500
+     -
+   * - ``rf_rd_data``, ``rf_rd_flags``
+     - P+2
+     - the top's 500 ps budget, a south-strip buffer (about 30) and about
+       100 um of wire (about 60)
+     - 600
      -
    * - ``rf_rd_valid``, ``rf_rd_tag``
-     - top port, 500 ps
+     - P+1
+     - the top's 500 ps budget and 90 of buffer and wire
      -
-     - derived: see runs/
-   * - ``rf_rd_data``, ``rf_rd_flags``
-     - top port, 500 ps
-     - derived: see runs/
+     - 590
+   * - ``rf_wb_data``, ``rf_wb_flags``
+     - P+4
+     - the top's 500 ps budget and 90 of buffer and wire
      -
-   * - ``ld_*``
-     - north registers
-     - derived: see runs/
+     - 590
+   * - ``rf_wb_valid``, ``rf_wb_tag``
+     - P+4
+     - also drive ``disp_done_*`` on the west edge: the top's 445 ps budget
+       and about 200 of wire
      -
-   * - ``mode_*``
-     - mode registers
-     - derived: see runs/
+     - 650
+   * - ``scan_*``
      -
+     - quiet in ``func``
+     - 500
+     - 500
+
+The wake loop sums to 250 + 250 + 611 = 1111 ps and the result loop to
+150 + 200 + 761 = 1111 ps. The minimum delays are 20 ps on inputs and 0 on
+outputs. In ``shift`` the scan ports have 3000 ps and the functional ports
+5000 ps on the 10 ns ``scan_clk``.
 
 Verification
 ============
@@ -668,7 +964,7 @@ the top's bench.
        producers.
    * - ``+test=miss_storm``
      - Misses on all three load ports, consumers dispatched in the kill cycle
-       and after a miss, re-wakes at W+4.
+       and after a miss, re-wakes at W+4, and stray misses with no wake.
    * - ``+test=modes``
      - Queue disable and in-order pick switched in mid-traffic, with waiting
        ops and their dependents in other queues.
@@ -686,48 +982,204 @@ the top's bench.
 Model checking
 --------------
 
-The load wake, kill and replay rules and the readiness rules are checked in
-Murphi before the wakeup and kill RTL is written, at the smallest size at which
-requests collide. ``make model`` runs both models outside CI.
+The load wake, kill and replay rules and the readiness rules were checked in
+Murphi before the wakeup and kill RTL was written, at the smallest size at which
+requests collide. ``make model`` runs both models outside CI, and a run fails on
+an error, an unreached cover or a limit of five minutes.
 
 .. list-table:: Models
    :header-rows: 1
-   :widths: 25 75
+   :widths: 22 43 35
 
    * - Model
-     - Scope
+     - Scope and size
+     - Checks
    * - message model (``murphi/load_messages.m``)
-     - Messages between the load unit, rename and a queue: wakes, hit or miss,
+     - Messages between the load unit, rename and one queue of two entries on
+       one ALU pipe, with one load port and three tags: wakes, hit or miss,
        done reports, credits, the speculative timeout and re-wakes. A message
-       that a state does not expect is an error. Checks that each op completes
-       exactly once, reads its producers' values and never waits forever.
+       that a state does not expect is an error.
+     - Each op completes exactly once, no register is read before it is
+       readable, no woken op executes before its producer, no entry is
+       released while it can be killed, credits are conserved, and all work
+       drains.
    * - pipeline model (``murphi/issue_pipeline.m``)
-     - Pick, wake, dispatch window, hole cycle and kill, cycle by cycle, with
-       the operand-source table and only the stalls and bypasses stated here.
-       Checks data, single completion, order under in-order pick and freedom
-       from deadlock.
+     - Pick, wake, dispatch window, hole and kill, cycle by cycle, with two
+       pipes, queues of two entries, one load port and three tags, with the
+       operand-source table and only the stalls and bypasses stated here.
+     - Every operand is read from a source that holds its producer's value,
+       one write-back per op, no entry released while it can be killed, the
+       in-order queue passes no older waiting entry, credits stay within the
+       depth, the age order is total, and all work drains.
 
-.. list-table:: Model sizes and what they leave out
+.. list-table:: Model runs
    :header-rows: 1
-   :widths: 25 35 40
+   :widths: 30 20 15 35
 
    * - Model
-     - Size and run time
-     - Left out, and decisions taken
+     - States
+     - Time
+     - Covers reached
    * - message model
-     - measured: see runs/
-     - to be entered from the model runs
+     - 1,907
+     - 7 s
+     - 5 of 5
    * - pipeline model
-     - measured: see runs/
-     - to be entered from the model runs
+     - 239,049
+     - 40 s
+     - 9 of 9
+
+With four tags the pipeline model passed eight million states without finishing
+in five minutes, so it was cut to three. It leaves out the following:
+
+- more than three live results at once, so two loads in flight each with a
+  consumer are not covered,
+- a second and third load port,
+- more than one uop presented a cycle,
+- queues deeper than two entries,
+- queue disable, configuration packets and reset,
+- in-order pick switched in mid-traffic. Queue 0 runs in order or not from the
+  start, and both cases are searched.
+
+The message model has no operand timing and picks any ready entry. Both models
+count mask ages from the broadcast (age 0 in W+1), as the section
+Load-dependency mask relates to the RTL's bits.
+
+Rules set by the models
+-----------------------
+
+Writing and running the models settled the following rules, which this
+specification and the interface specification state where they belong.
+
+.. list-table:: Rules from model checking
+   :header-rows: 1
+   :widths: 5 95
+
+   * - No.
+     - Rule
+   * - 1
+     - The kill matches age 3 in W+4. Registers hold ages 1 to 3 and only the
+       live wake bus carries age 0. Kept aged to the cycle of use, the wake copy
+       needs no fourth age.
+   * - 2
+     - In W+4 the kill acts on entry sources, on picked entries (back to
+       waiting), on ops in flight from P+1 to P+3, on the wake copy during a
+       dispatch write, on the live wake bus for entries and for the dispatch
+       write, and on the pick. A wake killed in its own broadcast cycle is not
+       loaded into the copy.
+   * - 3
+     - The mask of an op at pick, which also decides its release, is the union
+       of its sources' masks less the bit that resolves in that cycle without
+       a kill.
+   * - 4
+     - The speculative bit of an ALU wake includes the bit that resolves in
+       that cycle. A wake from an op cancelled in that cycle is still reported
+       with spec 1, and no done report follows.
+   * - 5
+     - Rename uses the reports up to D-1. The due cycle is W+3 for a load wake
+       and P+4 for an ALU wake. A done report in the due cycle wins, and a newer
+       wake restarts the count. A timeout one cycle early deadlocks, and a late
+       one only delays.
+   * - 6
+     - A source caught from the wake copy is at age 2 (held out in D+2, register
+       file from D+3), and one caught from the live wake at age 1 (RS2 in D+2).
+       A load source caught either way reads the register file.
+   * - 7
+     - A killed entry keeps its place in the age order, and its unaffected
+       source keeps its producer and age.
+   * - 8
+     - The oldest waiting entry of an in-order queue leaves out entries that are
+       picked and wait for their release.
+
+A re-wake after a miss presented at W+3 instead of W+4 also passed the message
+model, which has no operand timing. The RTL needs W+4 (section Kill), and the
+rule stays.
+
+Planted faults
+--------------
+
+``make model-faults`` applies each patch in ``tests/cases/murphi/`` to its
+model and passes only if the run fails with the expected message. All eleven
+fail as expected. Each counterexample is also a bench case, which the bench
+must reproduce with the stimulus given and pass on the correct design.
+
+.. list-table:: Planted faults and their bench cases
+   :header-rows: 1
+   :widths: 25 20 33 22
+
+   * - Fault case
+     - Expected failure
+     - Bench case (cycles from the load wake W or the producer's pick P)
+     - Run
+   * - ``issue_pipeline_copy_escapes_kill``
+     - register read returned an old value
+     - B (source L, caught live in W+1) picked in W+2, C (source B) presented
+       in W+3 and written from the copy in W+4 while L misses. C must wait for
+       B's second execution.
+     - ``+test=directed``, ``+test=miss_storm``
+   * - ``issue_pipeline_copy_keeps_killed_wake``
+     - register read returned an old value
+     - B (source L) written from the copy in W+2 and picked in W+3, C (source
+       B) presented in W+4. B's wake of W+4 must not reach the copy.
+     - ``+test=directed``
+   * - ``issue_pipeline_free_two_after_pick``
+     - entry freed while its op can still be killed
+     - B picked in W+1 from the load return. Its entry must not be released
+       before the end of W+4 and must go back to waiting on a miss.
+     - ``+test=directed``, ``+test=credits``
+   * - ``issue_pipeline_hole_pick``
+     - register read returned an old value
+     - Producer A picked in P, consumer C in another queue presented in P+1 and
+       written from the copy. C must not be picked in P+3.
+     - ``+test=directed``
+   * - ``issue_pipeline_in_order_bypass``
+     - in-order queue passed an older entry
+     - In an in-order queue, B (source of a load not yet woken) written before
+       A (no sources). A must not be picked before B.
+     - ``+test=modes``
+   * - ``issue_pipeline_live_wake_in_kill_cycle``
+     - RS1 does not hold the producer's result
+     - B (source L) picked in W+3, C (source B) written not ready in W+3. C
+       must not take B's wake of W+4.
+     - ``+test=directed``, ``+test=miss_storm``
+   * - ``issue_pipeline_pick_in_kill_cycle``
+     - RS2 does not hold the producer's result
+     - B (source L) picked in W+2, C (source B) caught live in W+3. C must not
+       be picked in W+4.
+     - ``+test=directed``, ``+test=miss_storm``
+   * - ``issue_pipeline_spec_bit_without_age3``
+     - register read returned an old value
+     - B (source L) picked in W+3 and cancelled in W+4. Its wake must be
+       reported with spec 1, so that C (source B) is not presented ready.
+     - ``+test=directed``
+   * - ``load_messages_early_timeout``
+     - liveness property "all work drains" violated
+     - A load L that hits, and a consumer U ready for presentation in W+3.
+       Rename must hold U while L is speculative and present it ready after
+       the done report of W+3, never not ready in W+3.
+     - ``+test=random``
+   * - ``load_messages_no_wake_copy``
+     - liveness property "all work drains" violated
+     - Producer A woken (spec 0) in P+1, C (source A) presented not ready in
+       P+1. C must be woken from the copy in P+2.
+     - ``+test=directed`` (empty queue beside the wake)
+   * - ``load_messages_speculative_ready``
+     - register read before the value is readable
+     - U (source L) ready for presentation in W+2 while L is speculative and
+       then misses. The bench's rename must hold U until L is ready or has
+       timed out.
+     - ``+test=random``
 
 Other checks
 ------------
 
 - A scan shift simulation flushes a pattern through every chain at both levels,
   taking the inversion at each flop into account.
-- A short four-state simulation from reset checks that no control output
-  (the valid outputs and ``disp_credit``) is unknown once reset has acted.
+- A short four-state simulation holds every data input unknown, applies the
+  shortest reset, and checks that no control output (the valid outputs,
+  ``disp_wake_spec`` and ``disp_credit``) is unknown from the end of reset and
+  that every queue returns a credit. It must fail on a top whose load wake
+  register has no reset.
 - Flat timing across the hierarchy reads both netlists with each tile's
   parasitics by instance, in ``func`` and ``shift`` at SS and FF, and covers
   the result and wake loops between tiles.
