@@ -1,0 +1,39 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := test
+
+SIGNOFF ?= signoff
+SIGNOFF_BUILD := build/signoff
+
+include tools/tools.mk
+include flow/exu_pipe.mk
+include flow/kudus_exu.mk
+include murphi/model.mk
+
+# function checks of each level: lock, design description, bench and mutants
+function-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants --out $(SIGNOFF_BUILD)/$*.function
+
+# constraints and taps of each level before routing
+early-exu_pipe: $(EXU_PIPE_BUILD)/placed.def
+	$(SIGNOFF) run signoff/exu_pipe.toml --early $< --out $(SIGNOFF_BUILD)/exu_pipe.early
+
+early-kudus_exu: $(KUDUS_EXU_BUILD)/placed.def
+	$(SIGNOFF) run signoff/kudus_exu.toml --early $< --out $(SIGNOFF_BUILD)/kudus_exu.early
+
+# four-state simulation: no control output unknown after reset
+XPROP_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+xprop:
+	mkdir -p build/xprop
+	$(call xprop_sim,$(XPROP_FILES) tests/xprop/kudus_exu_xprop_tb.sv,build/xprop/rtl.log)
+
+# the same test must fail on a top whose load wake register has no reset
+xprop-bad:
+	mkdir -p build/xprop
+	! $(call xprop_sim,$(filter-out rtl/kudus_load.sv,$(XPROP_FILES)) tests/cases/xprop_no_reset/kudus_load.sv \
+	  tests/xprop/kudus_exu_xprop_tb.sv,build/xprop/bad.log)
+	grep -q 'XPROP FAIL' build/xprop/bad.log
+
+# what CI runs on every landing
+test: function-exu_pipe function-kudus_exu xprop xprop-bad exu_pipe-ci early-exu_pipe
+
+.PHONY: test xprop xprop-bad early-exu_pipe early-kudus_exu

@@ -1,0 +1,222 @@
+include = "signoff/exu_pipe.limits.toml"
+design = "designs/exu_pipe.json"
+
+[files]
+synth = "build/exu_pipe/1_synth.v"
+def = "build/exu_pipe/final.def"
+gds = "build/exu_pipe/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/exu_pipe.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/exu_pipe.shift.sdc"]
+
+# tile port budgets, derived from the top's in the specification (Tile port budgets)
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.02, 0.3]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "disp_valid"
+modes = ["func"]
+input_ns = [0.02, 0.45]
+
+[[timing.port]]
+name = "disp_uop*"
+modes = ["func"]
+input_ns = [0.02, 0.45]
+
+[[timing.port]]
+name = "disp_credit"
+modes = ["func"]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = "mode_*"
+modes = ["func"]
+input_ns = [0.02, 0.3]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.02, 0.3]
+
+[[timing.port]]
+name = "wake_in_*"
+modes = ["func"]
+input_ns = [0.02, 0.5]
+
+[[timing.port]]
+name = "wake_out_*"
+modes = ["func"]
+output_ns = [0.0, 0.861]
+
+[[timing.port]]
+name = "res_in_*"
+modes = ["func"]
+input_ns = [0.02, 0.35]
+
+[[timing.port]]
+name = "res_out_*"
+modes = ["func"]
+output_ns = [0.0, 0.961]
+
+[[timing.port]]
+name = "ld_wake_*"
+modes = ["func"]
+input_ns = [0.02, 0.3]
+
+[[timing.port]]
+name = "ld_miss*"
+modes = ["func"]
+input_ns = [0.02, 0.4]
+
+[[timing.port]]
+name = "ld_data*"
+modes = ["func"]
+input_ns = [0.02, 0.5]
+
+[[timing.port]]
+name = "rf_rd_valid*"
+modes = ["func"]
+output_ns = [0.0, 0.59]
+
+[[timing.port]]
+name = "rf_rd_tag*"
+modes = ["func"]
+output_ns = [0.0, 0.59]
+
+[[timing.port]]
+name = "rf_rd_data*"
+modes = ["func"]
+input_ns = [0.02, 0.6]
+
+[[timing.port]]
+name = "rf_rd_flags*"
+modes = ["func"]
+input_ns = [0.02, 0.6]
+
+[[timing.port]]
+name = "rf_wb_valid"
+modes = ["func"]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = "rf_wb_tag*"
+modes = ["func"]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = "rf_wb_data*"
+modes = ["func"]
+output_ns = [0.0, 0.59]
+
+[[timing.port]]
+name = "rf_wb_flags*"
+modes = ["func"]
+output_ns = [0.0, 0.59]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.02, 0.5]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.02, 0.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.02, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.02, 5.0]
+
+[[timing.port]]
+name = "mode_*"
+modes = ["shift"]
+input_ns = [0.02, 5.0]
+
+[[timing.port]]
+name = "disp_valid"
+modes = ["shift"]
+input_ns = [0.02, 5.0]
+
+[[timing.port]]
+name = "disp_uop*"
+modes = ["shift"]
+input_ns = [0.02, 5.0]
+
+[[timing.port]]
+name = "wake_in_*"
+modes = ["shift"]
+input_ns = [0.02, 5.0]
+
+[[timing.port]]
+name = "res_in_*"
+modes = ["shift"]
+input_ns = [0.02, 5.0]
+
+[[timing.port]]
+name = "ld_*"
+modes = ["shift"]
+input_ns = [0.02, 5.0]
+
+[[timing.port]]
+name = "rf_rd_data*"
+modes = ["shift"]
+input_ns = [0.02, 5.0]
+
+[[timing.port]]
+name = "rf_rd_flags*"
+modes = ["shift"]
+input_ns = [0.02, 5.0]
+
+[[timing.port]]
+name = "disp_credit"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "wake_out_*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "res_out_*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "rf_rd_valid*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "rf_rd_tag*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "rf_wb_*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
