@@ -20,6 +20,10 @@ SS_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
 synth_level = cd $(2) && $(SYNTH_EXE) $(SYNTH_SCRIPT) $(1) $(abspath $(2)) \
   $(abspath $(3)) $(abspath $(4)) > $(abspath $(5)) 2>&1
 
+# the router's own repair settings, sourced by the layout stages that repair
+PNR_REPAIR_HOOK := $(TOOLS_DIR)/hooks/repair_effort.tcl
+export PNR_REPAIR_HOOK
+
 # pnr_stage SCRIPT,LOG
 pnr_stage = $(PNR_EXE) -exit -no_splash -threads $(FLOW_THREADS) $(abspath $(1)) > $(2) 2>&1 \
   && $(TOOLS_DIR)/hooks/check_stage_log.sh $(2)
@@ -50,3 +54,6 @@ space := $(empty) $(empty)
 XPROP_CELLS = $(addprefix -v $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v \
   asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v)
 xprop_sim = $(SIM_EXE) sim --threads 1 --top kudus_exu_xprop_tb $(1) $(XPROP_CELLS) > $(2) 2>&1
+
+# scan_sim CELL_LIST,FILES,TOP,PLUSARGS,LOG: zero-delay shift run of stitched netlists
+scan_sim = $(SIM_EXE) sim --threads 1 -nospecify -f $(1) --top $(3) $(2) $(4) > $(5) 2>&1
