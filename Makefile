@@ -8,6 +8,7 @@ include tools/tools.mk
 include flow/exu_pipe.mk
 include flow/kudus_exu.mk
 include murphi/model.mk
+include scripts/scan.mk
 
 # function checks of each level: lock, design description, bench and mutants
 function-%:
@@ -34,6 +35,6 @@ xprop-bad:
 	grep -q 'XPROP FAIL' build/xprop/bad.log
 
 # what CI runs on every landing
-test: function-exu_pipe function-kudus_exu xprop xprop-bad exu_pipe-ci early-exu_pipe
+test: function-exu_pipe function-kudus_exu xprop xprop-bad exu_pipe-ci early-exu_pipe exu_pipe-scan exu_pipe-scan-bad
 
 .PHONY: test xprop xprop-bad early-exu_pipe early-kudus_exu
