@@ -14,6 +14,18 @@ sdc = ["constraints/exu_pipe.func.sdc"]
 name = "shift"
 sdc = ["constraints/exu_pipe.shift.sdc"]
 
+
+[power]
+workload = "test=virus"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained after the floorplan; the functional mode holds scan_en at 0"
+
 # tile port budgets, derived from the top's in the specification (Tile port budgets)
 [[timing.port]]
 name = "*"
