@@ -1,5 +1,5 @@
 module exu_age_matrix #(
-  parameter int DEPTH = 20
+  parameter int DEPTH = 19
 ) (
   input  logic             clk,
   input  logic [DEPTH-1:0] allocate,

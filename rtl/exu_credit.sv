@@ -1,5 +1,5 @@
 module exu_credit #(
-  parameter int QUEUE_DEPTH = 20
+  parameter int QUEUE_DEPTH = 19
 ) (
   input  logic clk,
   input  logic rst_n,

@@ -1,7 +1,7 @@
 module exu_iq
   import exu_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 20
+  parameter int QUEUE_DEPTH = 19
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -65,7 +65,8 @@ module exu_iq
   logic [QUEUE_DEPTH-1:0] oldest;
   logic [QUEUE_DEPTH-1:0] grant;
   logic [QUEUE_DEPTH-1:0] grant_q;
-  logic [QUEUE_DEPTH-1:0] wake_grant_q;
+  logic [QUEUE_DEPTH-1:0] wake_tag_grant_q;
+  logic [QUEUE_DEPTH-1:0] wake_mask_grant_q;
 
   // wake bus: own pipe, other pipes, load ports
   assign wake_valid = {ld_wake_valid, wake_in_valid, read_valid};
@@ -155,14 +156,17 @@ module exu_iq
 
   assign grant = oldest & entry_ready;
 
-  // a copy of the grant reads only the wake fields, which keeps its load light on the wake loop.
+  // the wake tag and mask each read through their own copy of the grant.
+  // a shared copy drove 17 mux inputs and needed a buffer on the wake_out path.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant_q <= '0;
-      wake_grant_q <= '0;
+      wake_tag_grant_q <= '0;
+      wake_mask_grant_q <= '0;
     end else begin
       grant_q <= grant;
-      wake_grant_q <= grant;
+      wake_tag_grant_q <= grant;
+      wake_mask_grant_q <= grant;
     end
   end
 
@@ -177,18 +181,18 @@ module exu_iq
     read_src_count = '0;
     read_mask = '0;
     for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-      read_dest = read_dest | ({TAG_W{wake_grant_q[entry]}} & entry_dest[entry]);
+      read_dest = read_dest | ({TAG_W{wake_tag_grant_q[entry]}} & entry_dest[entry]);
       read_opcode = read_opcode | ({(OPCODE_W-1){grant_q[entry]}} & entry_opcode[entry]);
       read_use_imm = read_use_imm | (grant_q[entry] & entry_use_imm[entry]);
       read_imm = read_imm | ({IMM_W{grant_q[entry]}} & entry_imm[entry]);
       read_src_tag = read_src_tag | ({(2*TAG_W){grant_q[entry]}} & entry_src_tag[entry]);
       read_src_producer = read_src_producer | ({(2*PRODUCER_W){grant_q[entry]}} & entry_src_producer[entry]);
       read_src_count = read_src_count | ({(2*COUNT_W){grant_q[entry]}} & entry_src_count[entry]);
-      read_mask = read_mask | ({LDM_W{wake_grant_q[entry]}} & (entry_src_mask[entry][0 +: LDM_W] | entry_src_mask[entry][LDM_W +: LDM_W]));
+      read_mask = read_mask | ({LDM_W{wake_mask_grant_q[entry]}} & (entry_src_mask[entry][0 +: LDM_W] | entry_src_mask[entry][LDM_W +: LDM_W]));
     end
   end
 
-  assign read_valid = |wake_grant_q;
+  assign read_valid = |wake_tag_grant_q;
 
   exu_credit #(
     .QUEUE_DEPTH(QUEUE_DEPTH)

@@ -1,7 +1,7 @@
 module exu_pipe
   import exu_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 20
+  parameter int QUEUE_DEPTH = 19
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
