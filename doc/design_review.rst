@@ -129,8 +129,10 @@ message.
      - Not changed. The limit is a ceiling against synthesis settings. The
        size is met by setting ``QUEUE_DEPTH`` after the first synthesis, and
        placed instances are reported against the estimate.
-     - closed for the tile (23,672 placed, 2.9% over). The top placed 16,960
-       standard cells, 30% over, mostly port buffers and repeaters.
+     - open for the tile until it is placed at depth 19. At depth 20 it
+       placed 23,672 instances (2.9% over), so ``QUEUE_DEPTH`` was set to 19,
+       expected at about 22,900. The top placed 16,960 standard cells, 30%
+       over, mostly port buffers and repeaters.
      - size script, first synthesis and first placement of both levels
    * - S1
      - serious

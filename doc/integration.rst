@@ -88,9 +88,10 @@ Reset
 it needs no timing relation to ``clk``. It must stay low for at least 8 cycles
 of ``clk`` with ``clk`` running. The valid outputs are 0 from the fourth cycle
 after ``rst_n`` is first sampled low, and the first credit comes four cycles
-after it is first sampled high. Rename ignores credits while ``rst_n`` is low,
-and after it rises no neighbour presents a transfer before the first credit.
-The interface specification, section Reset, gives the cycles.
+after it is first sampled high. Each queue then returns its 19 credits, one a
+cycle. Rename ignores credits while ``rst_n`` is low, and after it rises no
+neighbour presents a transfer before the first credit. The interface
+specification, section Reset, gives the cycles.
 
 The block forgets every op at reset. Rename, the register file and the load
 unit must therefore be reset or flushed with it. A reset of the cluster alone

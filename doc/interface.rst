@@ -33,9 +33,10 @@ A signal "in cycle X" is driven during cycle X and sampled at the rising edge of
      - The load unit presents a wake on ``ld_wake_valid``.
 
 Tags, data and flags are defined only in a cycle in which their valid is 1 and
-can hold any value otherwise. The budget of a port is the part of the cycle
-taken outside the cluster in mode ``func``, counted from the mean clock arrival
-at the cluster's registers. Hold is checked with an outside delay of 0.
+can hold any value otherwise, except at the write-back port (see Register
+file). The budget of a port is the part of the cycle taken outside the cluster
+in mode ``func``, counted from the mean clock arrival at the cluster's
+registers. Hold is checked with an outside delay of 0.
 
 Vectors are packed with element n at ``[w*n +: w]`` for an element of width w.
 Dispatch slot s, wake index i, register read port r, write-back port p and load
@@ -407,14 +408,15 @@ D+1 follow the old ``in_order_pick`` and picks from D+2 on follow the new one.
 Credits
 =======
 
-Each queue has ``QUEUE_DEPTH`` entries (20) and one credit per entry. A credit
-seen on ``disp_credit[q]`` in cycle C may be spent by a uop for queue q
-presented in C+1 or later. Rename presents a uop only with a credit, at most
-one uop per queue in a cycle, and none for a disabled queue. The section
-Requests that meet gives the outcome when one of these rules is broken.
+Each queue has ``QUEUE_DEPTH`` entries (19), 152 in the cluster, and one
+credit per entry. A credit seen on ``disp_credit[q]`` in cycle C may be spent
+by a uop for queue q presented in C+1 or later. Rename presents a uop only
+with a credit, at most one uop per queue in a cycle, and none for a disabled
+queue. The section Requests that meet gives the outcome when one of these rules
+is broken.
 
-After reset every queue returns ``QUEUE_DEPTH`` credits in consecutive cycles,
-the same cycles in all eight queues (see Reset). After that a queue returns one
+After reset every queue returns its 19 credits in consecutive cycles, the
+same cycles in all eight queues (see Reset). After that a queue returns one
 credit for every entry it releases and for every uop it discards because the
 queue is disabled. An entry is released when its op can no longer be killed:
 
@@ -520,6 +522,12 @@ port p.
 - A load write sets the flags of its register to 0000.
 - Write-backs (``rf_wb_*`` in P+4) carry ALU results only. The load unit writes
   load results itself.
+- ``rf_wb_tag``, ``rf_wb_data`` and ``rf_wb_flags`` hold their value in every
+  cycle in which ``rf_wb_valid`` is 0, because result stage 1 loads only for a
+  valid op that is not killed. The same holds for ``res_out_data`` and
+  ``res_out_flags`` of the tile. The rule does not apply across a reset, which
+  cuts the ops in flight, and it applies again from the cycle of the first
+  credit after reset.
 
 Load unit
 =========
@@ -560,9 +568,8 @@ tiles leave reset in the same cycle.
   ``rf_wb_valid``) is 0.
 - Rename ignores ``disp_credit`` while ``rst_n`` is low and counts credits from
   the first one after ``rst_n`` rises. Every queue pulses ``disp_credit`` in
-  each of the ``QUEUE_DEPTH`` cycles from H+4 on, which returns its
-  ``QUEUE_DEPTH`` credits. Credits for entries released in that time follow
-  these pulses.
+  each of the 19 cycles from H+4 on, which returns its 19 credits. Credits for
+  entries released in that time follow these pulses.
 - Reset clears every queue and both mode registers. Rename restarts its tag
   states and credit counts from its own reset.
 - No transfer is presented on ``disp_*`` or ``ld_*`` before the cycle of the
@@ -661,7 +668,7 @@ queue or port, including requests that break a rule above.
 Tile ports
 ==========
 
-The tile ``exu_pipe`` has ``QUEUE_DEPTH`` = 20 by default, and the top
+The tile ``exu_pipe`` has ``QUEUE_DEPTH`` = 19 by default, and the top
 overrides no parameter. Ports that pass straight through keep the top's prefix
 (``rf_``, ``ld_``). ``res_`` and ``wake_`` connect the tiles, ``disp_`` carries
 the tile's own queue and ``mode_`` its mode bits. Vectors of the other pipes

@@ -15,7 +15,7 @@ queue, operand crossbar, ALU and result stages. It is hardened once and placed
 eight times as ``u_pipe0`` to ``u_pipe7``. The top ``kudus_exu`` holds dispatch
 steering, the mode registers, the register stages of the load unit port, the
 clock mux, the reset synchronizer and the wiring between tiles. The tile is
-about 23,000 instances at a queue depth of 20 and the top about 13,000, so the
+about 23,000 instances at a queue depth of 19 and the top about 13,000, so the
 cluster is about 200,000 instances as placed. It contains no memory macros.
 
 The queues hold 8-bit register tags and never data. This follows the reference
@@ -327,9 +327,9 @@ Each tile counts released entries and discarded uops in a counter and returns
 them as credit pulses, one a cycle, from a register. The first pulse for a
 release comes one cycle after it at the earliest (P+2 or P+4). A tile can
 return three credits in one cycle (two releases and a discard), and every one of
-them is sent. After reset the counter holds ``QUEUE_DEPTH``, so the first
-``QUEUE_DEPTH`` credits go out one a cycle like any others. The first pulse
-comes in the second cycle after the tile's ``rst_n`` rises.
+them is sent. After reset the counter holds ``QUEUE_DEPTH`` (19), so the first
+19 credits go out one a cycle like any others. The first pulse comes in the
+second cycle after the tile's ``rst_n`` rises.
 
 Readiness at dispatch
 =====================
@@ -399,7 +399,7 @@ Units
    * - Unit
      - Contents
    * - issue queue
-     - ``QUEUE_DEPTH`` entries (20) of tags, ready bits, producer and count of
+     - ``QUEUE_DEPTH`` entries (19) of tags, ready bits, producer and count of
        each source, load-dependency masks and payload. Wakeup compare of each
        source against 8 ALU and 3 load wakes. Age-matrix picker and the
        release logic.
@@ -423,9 +423,11 @@ Units
    * - credits
      - Counter of released entries and discards, credit pulse register.
 
-The grant is registered twice. One copy reads the destination tag and masks
-for the wake and the other reads the rest of the entry, which keeps the load on
-the wake loop light. Synthesis keeps both.
+The grant is registered three times. Two copies serve the wake read, one for
+the destination tag and valid and one for the mask, so that each bit of either
+drives about nine mux inputs and the path to the wake outputs stays short. The
+third copy reads the rest of the entry. Synthesis keeps all three, and the
+copies change no cycle.
 
 .. list-table:: Units of the top ``kudus_exu``
    :header-rows: 1
@@ -492,16 +494,16 @@ about 2,900 um2, and at 52% utilization the core needs 2,900 / 0.52 = 5,580 um2,
 a side t of about 75 um. The utilization is low because the crossbar and the
 result buses are bound by wire, not by cells. The first synthesis fixes the cell
 area and with it t. Placed instances are reported against 23,000 (tile) and
-13,000 (top), and ``QUEUE_DEPTH`` (14 to 28) is set after the first synthesis to
-come nearest the estimate.
+13,000 (top), and the queue depth is set to come nearest the estimate, as the
+section Queue depth derives.
 
-.. list-table:: Tile size, measured
+.. list-table:: Tile size at ``QUEUE_DEPTH`` = 20, measured
    :header-rows: 1
    :widths: 45 55
 
    * - Item
      - Value
-   * - first synthesis, ``QUEUE_DEPTH`` = 20
+   * - first synthesis
      - 20,436 cells, 3,445 of them registers
    * - core, sized at 52% from the first synthesis
      - 81.00 um square
@@ -514,8 +516,34 @@ come nearest the estimate.
    * - scan in the first placement
      - 8 chains of about 430 flops, ``scan_en`` tree of 7 levels
 
-The first placement is 2.9% above the estimate of 23,000, so ``QUEUE_DEPTH``
-stays at 20.
+Queue depth
+-----------
+
+``QUEUE_DEPTH`` is 19, so the cluster holds 8 x 19 = 152 entries. The
+requirements accept any depth from 14 to 28 once trial synthesis gives the
+area, and the depth is chosen to bring the placed tile nearest the estimate of
+23,000 instances. The first placement, at depth 20, gave 23,672 instances, 2.9%
+over. Trial syntheses of the same RTL cost about 690 cells an entry.
+
+.. list-table:: Synthesis by queue depth, measured
+   :header-rows: 1
+   :widths: 30 70
+
+   * - ``QUEUE_DEPTH``
+     - Cells after synthesis
+   * - 14
+     - 16,830
+   * - 20
+     - 20,436
+   * - 24
+     - 23,332
+   * - 28
+     - 26,466
+
+The first placement had 1.16 placed instances for each synthesized cell, so an
+entry costs about 800 placed instances. Depth 19 is then expected at about
+22,900 instances, 0.4% under the estimate, and depth 18 at about 22,100. The
+tile's measured figures in this section were all taken at depth 20.
 
 Top outline
 -----------
@@ -942,8 +970,9 @@ Bench runs
 ----------
 
 Every run has a watchdog, ends in ``BENCH PASS``, and all runs together take
-under 40 seconds. The tile is tested where it stands, in all eight copies, by
-the top's bench.
+under 40 seconds. The bench is run ten times, once for each run below and twice
+for ``+test=random``, with seeds 1 and 2. The tile is tested where it stands, in
+all eight copies, by the top's bench.
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -978,6 +1007,10 @@ the top's bench.
    * - ``+test=directed``
      - Directed cases of the review table and one case for each counterexample
        of the models.
+   * - ``+test=test_clock``
+     - ``test_mode`` = 1 and ``scan_en`` = 0, so ``scan_clk`` at 10 ns clocks
+       the cluster. Random traffic with loads and misses, with every result
+       checked.
 
 Model checking
 --------------
