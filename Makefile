@@ -12,7 +12,7 @@ include scripts/scan.mk
 
 # function checks of each level: lock, design description, bench and mutants
 function-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants --out $(SIGNOFF_BUILD)/$*.function
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_BUILD)/$*.function
 
 # constraints and taps of each level before routing
 early-exu_pipe: $(EXU_PIPE_BUILD)/placed.def
@@ -34,7 +34,21 @@ xprop-bad:
 	  tests/xprop/kudus_exu_xprop_tb.sv,build/xprop/bad.log)
 	grep -q 'XPROP FAIL' build/xprop/bad.log
 
+# both levels to GDS, sign-off of each, then the project's own checks
+signoff:
+	$(MAKE) exu_pipe-final exu_pipe-views
+	status=0; \
+	$(MAKE) exu_pipe-signoff || status=1; \
+	$(MAKE) kudus_exu-gds kudus_exu-views || status=1; \
+	$(SIGNOFF) run signoff/kudus_exu.toml --out $(SIGNOFF_BUILD)/kudus_exu || status=1; \
+	$(MAKE) exu_pipe-checks kudus_exu-flat || status=1; \
+	$(MAKE) SCAN_STAGE=final exu_pipe-scan kudus_exu-scan || status=1; \
+	exit $$status
+
+# hand-off views of both levels
+views: exu_pipe-views kudus_exu-views
+
 # what CI runs on every landing
 test: function-exu_pipe function-kudus_exu xprop xprop-bad exu_pipe-ci early-exu_pipe exu_pipe-scan exu_pipe-scan-bad
 
-.PHONY: test xprop xprop-bad early-exu_pipe early-kudus_exu
+.PHONY: test signoff views xprop xprop-bad early-exu_pipe early-kudus_exu

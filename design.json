@@ -36,7 +36,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -63,7 +63,8 @@
       "+test=modes",
       "+test=reset",
       "+test=credits",
-      "+test=directed"
+      "+test=directed",
+      "+test=test_clock"
     ]
   },
   "spec": "doc/plan.rst",

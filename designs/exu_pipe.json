@@ -59,7 +59,8 @@
       "+test=modes",
       "+test=reset",
       "+test=credits",
-      "+test=directed"
+      "+test=directed",
+      "+test=test_clock"
     ]
   },
   "spec": "doc/plan.rst",

@@ -26,6 +26,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained after the floorplan; the functional mode holds scan_en at 0"
 
+
+[[allow]]
+what = "unread_input"
+names = ["disp_uop[0]", "disp_uop[1]", "disp_uop[2]"]
+reason = "the queue field of a uop only steers it at the top, which delivers each uop to its own tile"
+
+[[allow]]
+what = "unread_input"
+names = ["disp_uop[7]"]
+reason = "opcode bit 4 only marks a configuration packet, which the top decodes and never sends to a tile"
+
+[[allow]]
+what = "unread_input"
+names = ["res_in_flags[0]", "res_in_flags[2]", "res_in_flags[3]", "res_in_flags[4]", "res_in_flags[6]", "res_in_flags[7]", "res_in_flags[8]", "res_in_flags[10]", "res_in_flags[11]", "res_in_flags[12]", "res_in_flags[14]", "res_in_flags[15]", "res_in_flags[16]", "res_in_flags[18]", "res_in_flags[19]", "res_in_flags[20]", "res_in_flags[22]", "res_in_flags[23]", "res_in_flags[24]", "res_in_flags[26]", "res_in_flags[27]", "rf_rd_flags[0]", "rf_rd_flags[1]", "rf_rd_flags[2]", "rf_rd_flags[3]", "rf_rd_flags[4]", "rf_rd_flags[6]", "rf_rd_flags[7]"]
+reason = "no op reads the N, Z or V flag of an operand, or any flag of the first source; only the carry of the second source is read (ADC, SBB)"
+
 # tile port budgets, derived from the top's in the specification (Tile port budgets)
 [[timing.port]]
 name = "*"

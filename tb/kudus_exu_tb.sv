@@ -36,12 +36,17 @@ module kudus_exu_tb;
 
   kudus_exu dut (.*);
 
+  logic cluster_clk;
+
+  assign cluster_clk = test_mode ? scan_clk : clk;
+
   localparam logic [63:0] PATTERN_A = 64'h5555_5555_5555_5555;
   localparam logic [63:0] PATTERN_B = 64'haaaa_aaaa_aaaa_aaaa;
+  localparam real SCAN_PERIOD_NS = 10.0;
 
   real period_ns;
   string test_name;
-  int seed;
+  int seed = 0;
   longint cycle;
   longint cycle_limit;
   longint reset_fall;
@@ -49,9 +54,10 @@ module kudus_exu_tb;
   bit reset_low;
   bit seen_reset;
   bit credit_run_check;
-  int idle_inputs;
+  int idle_inputs = 0;
   realtime window_start_time;
   realtime window_end_time;
+  logic [PIPES*(TAG_W+DATA_W+FLAG_W)-1:0] last_write_back;
 
   regfile_model registers;
   load_unit_model loads;
@@ -66,6 +72,15 @@ module kudus_exu_tb;
     forever begin
       #(period_ns / 2.0);
       clk = ~clk;
+    end
+  end
+
+  // test clock, only in the test-clock run
+  initial begin
+    wait (test_mode === 1'b1);
+    forever begin
+      #(SCAN_PERIOD_NS / 2.0);
+      scan_clk = ~scan_clk;
     end
   end
 
@@ -98,6 +113,21 @@ module kudus_exu_tb;
       if (cycle >= rename.first_credit_cycle + QUEUE_DEPTH) begin
         credit_run_check = 0;
       end
+    end
+
+    // RS1 loads only for an op that writes back, so the write-back port holds otherwise
+    // a reset cuts ops in flight, so the hold rule starts again once the cluster is out of reset
+    if (cycle > 8 && !reset_low && cycle > reset_rise + 8) begin
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        if (!rf_wb_valid[pipe] && {rf_wb_tag[TAG_W*pipe +: TAG_W], rf_wb_data[DATA_W*pipe +: DATA_W], rf_wb_flags[FLAG_W*pipe +: FLAG_W]}
+            != last_write_back[(TAG_W+DATA_W+FLAG_W)*pipe +: TAG_W+DATA_W+FLAG_W]) begin
+          report_error($sformatf("pipe %0d write-back port changed in a cycle without a write-back", pipe));
+        end
+      end
+    end
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      last_write_back[(TAG_W+DATA_W+FLAG_W)*pipe +: TAG_W+DATA_W+FLAG_W]
+        = {rf_wb_tag[TAG_W*pipe +: TAG_W], rf_wb_data[DATA_W*pipe +: DATA_W], rf_wb_flags[FLAG_W*pipe +: FLAG_W]};
     end
 
     board.observe(cycle, disp_wake_valid, disp_wake_spec, disp_wake_tag, disp_done_valid, disp_done_tag,
@@ -153,7 +183,7 @@ module kudus_exu_tb;
   endfunction
 
   task automatic step();
-    @(posedge clk);
+    @(posedge cluster_clk);
     end_of_cycle();
     cycle++;
     current_cycle = cycle;
@@ -167,7 +197,7 @@ module kudus_exu_tb;
       report_error("cycle limit reached");
       finish_bench();
     end
-    @(negedge clk);
+    @(negedge cluster_clk);
     drive_inputs();
   endtask
 
@@ -216,7 +246,7 @@ module kudus_exu_tb;
     credit_run_check = 1;
   endtask
 
-  // helpers for directed traffic
+  // directed traffic tasks
 
   function automatic int constant_tag(logic [63:0] data, logic [3:0] flags);
     int tag;
@@ -288,21 +318,40 @@ module kudus_exu_tb;
 
   // random traffic
 
-  int load_percent;
-  int miss_percent;
-  int load_consumer_percent;
-  int uops_per_cycle;
+  int load_percent = 0;
+  int miss_percent = 0;
+  int load_consumer_percent = 0;
+  int uops_per_cycle = 0;
+  int constant_percent = 15;
 
   function automatic logic [IMM_W-1:0] random_immediate();
     case (random_range(0, 3))
       0: return IMM_W'(random_range(0, 63));
-      1: return IMM_W'(-random_range(1, 64));
+      1: return (IMM_W'($urandom) & ~IMM_W'(63)) | IMM_W'(random_range(0, 63));
       2: return {1'b0, {(IMM_W-1){1'b1}}};
       default: return IMM_W'($urandom);
     endcase
   endfunction
 
+  // corner values and sparse words, so that flags and shifts see single bits
+  function automatic logic [63:0] interesting_value();
+    case (random_range(0, 9))
+      0: return '0;
+      1: return 64'd1;
+      2: return '1;
+      3: return 64'h7fff_ffff_ffff_ffff;
+      4: return 64'h8000_0000_0000_0000;
+      5: return 64'd1 << random_range(0, 63);
+      6: return ~(64'd1 << random_range(0, 63));
+      7: return (64'd1 << random_range(0, 63)) | (64'd1 << random_range(0, 63));
+      default: return random64();
+    endcase
+  endfunction
+
   function automatic int random_source(int recent_percent);
+    if (chance(constant_percent) && rename.free_count() > 48) begin
+      return constant_tag(interesting_value(), 4'($urandom));
+    end
     if (chance(recent_percent)) begin
       return rename.recent_live(8);
     end
@@ -348,9 +397,9 @@ module kudus_exu_tb;
 
   // sustained workload and power virus: eight chains, op n of chain c in queue (c + n) mod 8
 
-  int chain_tag[PIPES];
-  int chain_step[PIPES];
-  int constant[4];
+  int chain_tag[PIPES] = '{default: 0};
+  int chain_step[PIPES] = '{default: 0};
+  int constant[4] = '{default: 0};
 
   function automatic void chain_traffic(bit virus);
     if (rename.pending.size() > 16 || rename.free_count() < PIPES + 4) begin
@@ -543,6 +592,107 @@ module kudus_exu_tb;
     end
     void'(uop(3, OP_ADC, largest, 0, 1, IMM_W'(1), start));
     drain(300);
+  endtask
+
+  // ADC and SBB on every pipe take the carry from RS1 and RS2 of every pipe,
+  // from the register file, the immediate and the load return
+  task automatic case_carry_sources(bit carry);
+    for (int shift = 0; shift < PIPES; shift++) begin
+      op_record producer[PIPES];
+      op_record direct[PIPES];
+      op_record copy[PIPES];
+      longint start;
+      start = cycle + 2;
+      for (int consumer = 0; consumer < PIPES; consumer++) begin
+        logic [63:0] low;
+        logic [63:0] high;
+        int base;
+        low = {1'b0, random64() >> 1};
+        high = {1'b1, random64() >> 1};
+        base = constant_tag(interesting_value(), 4'($urandom));
+        // a borrow sets C
+        if (carry) begin
+          producer[consumer] = uop((consumer + shift) % PIPES, OP_SUB, constant_tag(low, 4'b0000), constant_tag(high, 4'b0000), 0, '0, start);
+        end else begin
+          producer[consumer] = uop((consumer + shift) % PIPES, OP_SUB, constant_tag(high, 4'b0010), constant_tag(low, 4'b0010), 0, '0, start);
+        end
+        direct[consumer] = uop(consumer, (consumer % 2) ? OP_ADC : OP_SBB, base, producer[consumer].dst, 0, '0, start + 1);
+        copy[consumer] = uop(consumer, (consumer % 2) ? OP_SBB : OP_ADC | 5'b10000, base, producer[consumer].dst, 0, '0, start + 2);
+        void'(uop(consumer, OP_ADC, base, producer[consumer].dst, 0, '0, start + 12));
+        void'(uop(consumer, OP_SBB, base, 0, 1, random_immediate(), start + 13));
+      end
+      drain(100);
+      for (int consumer = 0; consumer < PIPES; consumer++) begin
+        if (direct[consumer].wake_cycle != producer[consumer].wake_cycle + 1
+            || copy[consumer].wake_cycle != producer[consumer].wake_cycle + 2) begin
+          report_error($sformatf("carry of pipe %0d into pipe %0d: picks in %0d and %0d after the producer in %0d, expected one and two cycles after",
+                                 (consumer + shift) % PIPES, consumer, direct[consumer].wake_cycle - 1, copy[consumer].wake_cycle - 1,
+                                 producer[consumer].wake_cycle - 1));
+        end
+      end
+    end
+
+    // load return on every pipe
+    for (int consumer = 0; consumer < PIPES; consumer++) begin
+      load_request request;
+      op_record first;
+      request = load(interesting_value(), cycle + 4, consumer % LOAD_PORTS, 1, 0);
+      first = uop(consumer, OP_ADC, constant_tag(random64(), 4'b0010), request.tag, 0, '0, cycle + 1);
+      drain(60);
+      if (first.wake_cycle != request.wake_cycle + 2) begin
+        report_error($sformatf("ADC in pipe %0d was not picked from the load return", consumer));
+      end
+    end
+  endtask
+
+  // every opcode on every pipe: shifts by every amount of dense and one-hot words, then
+  // the other opcodes on corner values
+  task automatic case_alu_sweep();
+    logic [OPCODE_W-1:0] shifts[5];
+    shifts = '{OP_SLL, OP_SRL, OP_SRA, OP_ROR, OP_ROL};
+
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int n = 0; n < 5 * 64; n++) begin
+        logic [63:0] word;
+        int source;
+        while (rename.free_count() < 40 || rename.pending.size() > 16) begin
+          step();
+        end
+        word = pass == 0 ? random64() : 64'd1 << (n % 64);
+        if (pass == 0 && chance(50)) begin
+          word[63] = 1'b1;
+        end
+        source = constant_tag(word, 4'($urandom));
+        for (int pipe = 0; pipe < PIPES; pipe++) begin
+          logic [IMM_W-1:0] amount;
+          amount = IMM_W'($urandom) & ~IMM_W'(63);
+          amount[5:0] = pass == 0 ? 6'(n % 64) : 6'($urandom);
+          void'(uop(pipe, shifts[(n / 64 + pipe) % 5] | (chance(20) ? 5'b10000 : 5'b00000), source, 0, 1, amount, 0, 0));
+        end
+        step();
+      end
+    end
+
+    for (int n = 0; n < 4 * 31; n++) begin
+      int first;
+      int second;
+      while (rename.free_count() < 40 || rename.pending.size() > 16) begin
+        step();
+      end
+      first = constant_tag(interesting_value(), 4'($urandom));
+      second = constant_tag(chance(30) ? rename.value[first].data : interesting_value(), 4'($urandom));
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        logic [OPCODE_W-1:0] opcode;
+        opcode = OPCODE_W'((n + 4 * pipe) % 31);
+        if (chance(25) && opcode[3:1] != 3'b001) begin
+          void'(uop(pipe, opcode, first, 0, 1, random_immediate(), 0, 0));
+        end else begin
+          void'(uop(pipe, opcode, first, second, 0, '0, 0, 0));
+        end
+      end
+      step();
+    end
+    drain(200);
   endtask
 
   // a consumer of a missed load enters its queue not ready, and younger ops go on
@@ -757,20 +907,106 @@ module kudus_exu_tb;
 
   // miss storm
 
-  task automatic run_miss_storm(int cycles);
-    load_percent = 70;
-    miss_percent = 50;
+  // a load and a chain of dependents behind it, all presented before the load wakes
+  function automatic void dependent_chain(longint now);
+    load_request request;
+    int previous;
+    request = load(interesting_value(), now + random_range(3, 6), -1, !chance(miss_percent), random_range(0, 12));
+    if (request == null) begin
+      return;
+    end
+    previous = request.tag;
+    for (int depth = random_range(1, 4); depth > 0; depth--) begin
+      logic [OPCODE_W-1:0] opcode;
+      op_record op;
+      int queue;
+      queue = enabled_queue();
+      if (queue < 0 || rename.free_count() < 24) begin
+        return;
+      end
+      opcode = OPCODE_W'(random_range(0, 30));
+      if (chance(50)) begin
+        op = uop(queue, opcode, random_source(30), previous, 0, '0, 0, 0);
+      end else if (chance(50) && opcode[3:1] != 3'b001) begin
+        op = uop(queue, opcode, previous, 0, 1, random_immediate(), 0, 0);
+      end else begin
+        op = uop(queue, opcode, previous, random_source(30), 0, '0, 0, 0);
+      end
+      previous = op.dst;
+    end
+  endfunction
+
+  // Each round first parks ops on a late load in low entries, a different number in
+  // each queue, so that the storm behind them runs in the deep entries.
+  task automatic run_miss_storm(int rounds);
+    int full_cycles;
     load_consumer_percent = 70;
-    uops_per_cycle = 6;
+    uops_per_cycle = 3;
     loads.stray_percent = 2;
-    run_random(cycles);
+    full_cycles = 0;
+    for (int round = 0; round < rounds; round++) begin
+      load_request late;
+      late = load(random64(), cycle + 110, -1, 1, 0);
+      for (int queue = 0; queue < PIPES; queue++) begin
+        int parked;
+        parked = (queue + round) % 2 ? random_range(10, 17) : random_range(0, 5);
+        for (int n = 0; n < parked; n++) begin
+          void'(uop(queue, OPCODE_W'(random_range(0, 15)), late.tag, 0, 1, random_immediate(), 0, 0));
+        end
+      end
+      repeat (120) begin
+        load_percent = 40;
+        miss_percent = 50;
+        random_traffic(cycle);
+        miss_percent = 60;
+        if (chance(70)) begin
+          dependent_chain(cycle);
+        end
+        if (chance(40)) begin
+          dependent_chain(cycle);
+        end
+        for (int queue = 0; queue < PIPES; queue++) begin
+          if (rename.credits[queue] == 0) begin
+            full_cycles++;
+          end
+        end
+        step();
+      end
+      drain(300);
+    end
     loads.stray_percent = 0;
-    drain(500);
+    $display("NOTE miss storm: %0d queue cycles with every credit spent", full_cycles);
+    if (full_cycles == 0) begin
+      report_error("no queue filled during the miss storm");
+    end
+  endtask
+
+  // the cluster on the test clock
+  task automatic run_test_clock();
+    load_percent = 30;
+    miss_percent = 30;
+    load_consumer_percent = 50;
+    uops_per_cycle = 8;
+    run_random(300);
+    drain(300);
+    if (board.write_backs < 1000) begin
+      report_error($sformatf("only %0d write-backs on the test clock", board.write_backs));
+    end
   endtask
 
   // main
 
   initial begin
+    // gate-level runs start every variable at random, so the bench sets its own state first
+    cycle = 0;
+    reset_fall = 0;
+    reset_rise = 0;
+    reset_low = 0;
+    seen_reset = 0;
+    credit_run_check = 0;
+    last_write_back = '0;
+    window_start_time = 0;
+    window_end_time = 0;
     rst_n = 1'b0;
     scan_clk = 1'b0;
     test_mode = 1'b0;
@@ -788,6 +1024,7 @@ module kudus_exu_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "random";
     end
+    test_mode = test_name == "test_clock";
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     trace_enable = $test$plusargs("trace");
@@ -809,7 +1046,7 @@ module kudus_exu_tb;
       loads.toggle_idle = 1;
     end
 
-    @(negedge clk);
+    @(negedge cluster_clk);
     reset_low = 1;
     reset_fall = 0;
     repeat (10) begin
@@ -826,6 +1063,9 @@ module kudus_exu_tb;
     while (rename.first_credit_cycle < 0 && cycle < 60) begin
       step();
     end
+    if (rename.first_credit_cycle < 0) begin
+      report_error("no credit after reset");
+    end
     repeat (QUEUE_DEPTH + 4) begin
       step();
     end
@@ -838,10 +1078,12 @@ module kudus_exu_tb;
         miss_percent = 25;
         load_consumer_percent = 40;
         uops_per_cycle = 8;
+        case_alu_sweep();
         run_random(1500);
         drain(500);
       end
-      "miss_storm": run_miss_storm(1500);
+      "miss_storm": run_miss_storm(6);
+      "test_clock": run_test_clock();
       "modes": run_modes();
       "reset": begin
         case_reset_first_cycle(8, 1);
@@ -877,6 +1119,8 @@ module kudus_exu_tb;
         case_kill_window(0);
         case_kill_window(1);
         case_carry_chain();
+        case_carry_sources(1);
+        case_carry_sources(0);
         case_miss_consumer();
         case_load_flags();
         case_disable_waiting(3);
@@ -899,7 +1143,7 @@ module kudus_exu_tb;
   // watchdog on simulated time, beside the cycle limit in step
   initial begin
     #(1.0);
-    #(real'(cycle_limit + 2000) * period_ns);
+    #(real'(cycle_limit + 2000) * (test_mode ? SCAN_PERIOD_NS : period_ns));
     report_error("watchdog expired");
     finish_bench();
   end
