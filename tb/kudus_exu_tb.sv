@@ -248,14 +248,16 @@ module kudus_exu_tb;
 
   // directed traffic tasks
 
-  function automatic int constant_tag(logic [63:0] data, logic [3:0] flags);
+  function automatic int constant_tag(logic [63:0] data, logic [3:0] flags, bit live = 1);
     int tag;
     tag = rename.allocate();
     registers.value[tag] = {flags, data};
     rename.value[tag] = {flags, data};
     rename.state[tag] = TAG_READY;
     rename.complete[tag] = 1;
-    rename.make_live(tag);
+    if (live) begin
+      rename.make_live(tag);
+    end
     return tag;
   endfunction
 
@@ -350,7 +352,9 @@ module kudus_exu_tb;
 
   function automatic int random_source(int recent_percent);
     if (chance(constant_percent) && rename.free_count() > 48) begin
-      return constant_tag(interesting_value(), 4'($urandom));
+      // a fresh constant for one reader is not made live, since that could retire a live tag
+      // that the same uop has already taken as its other source
+      return constant_tag(interesting_value(), 4'($urandom), 0);
     end
     if (chance(recent_percent)) begin
       return rename.recent_live(8);
