@@ -55,8 +55,9 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # reset
 # rst_n is asynchronous at the pin and enters a two-flop synchronizer beside it. The input delay
-# only gives the path a start. The bound keeps the wire to the first stage short, and hold is not
-# checked because the synchronizer resolves an arrival in either cycle.
-set_input_delay {*}$outside 0 [get_ports rst_n]
+# only gives the path a start, and it takes no reference pin, which would add the tree's latency
+# to a bound that leaves latency out. The bound keeps the wire to the first stage short, and hold
+# is not checked because the synchronizer resolves an arrival in either cycle.
+set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency 400 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

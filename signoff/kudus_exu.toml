@@ -1,4 +1,4 @@
-include = "signoff/kudus_exu.limits.toml"
+include = ["signoff/kudus_exu.limits.toml", "scripts/kudus_exu.bumps.toml"]
 design = "design.json"
 
 [files]
@@ -14,8 +14,59 @@ sdc = ["constraints/kudus_exu.func.sdc"]
 name = "shift"
 sdc = ["constraints/kudus_exu.shift.sdc"]
 
+
+[power]
+workload = "test=virus"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained after the floorplan; the functional mode holds scan_en at 0"
+
 [[macro]]
 name = "exu_pipe"
 lef = "build/exu_pipe/exu_pipe.lef"
 gds = "build/exu_pipe/final.gds"
 lib = { slow = "build/exu_pipe/exu_pipe_SS.lib", typical = "build/exu_pipe/exu_pipe_TT.lib", fast = "build/exu_pipe/exu_pipe_FF.lib" }
+
+# ports without a budget of the specification: scan ports in the functional mode, every port in shift
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "disp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "rf_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "ld_*"
+modes = ["shift"]
+input_ns = [0.0, 0.61]
+driver = "BUFx2_ASAP7_75t_R"

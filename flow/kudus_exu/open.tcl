@@ -10,3 +10,12 @@ proc open_top_stage {odb} {
   open_stage $odb
   set_wire_rc -signal -layers {M6 M7}
 }
+
+# repair settings of the router in use
+proc source_repair_hooks {} {
+  foreach hook {PNR_REPAIR_HOOK PNR_TOP_REPAIR_HOOK} {
+    if {[info exists ::env($hook)]} {
+      uplevel #0 [list source $::env($hook)]
+    }
+  }
+}

@@ -44,12 +44,124 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # tiles, from their M6 straps
-define_pdn_grid -macro -cells exu_pipe -name tile -voltage_domains CORE -halo {0 0 0 0}
+define_pdn_grid -macro -cells exu_pipe -name tile -voltage_domains CORE \
+  -halo [lrepeat 4 $tile_grid_halo]
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
+
+# Where a tile's M6 strap is cut up, the tile grid puts a via array on each part and one on the
+# whole, and the smaller arrays then break the V6 cut spacing. Those inside a larger one go.
+set nested {}
+foreach net_name {VDD VSS} {
+  set cells [dict create]
+  set arrays {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL" || [[[$box getBlockVia] getBottomLayer] getName] ne "M6"} continue
+      dict lappend cells "[expr {[[$box getBox] xCenter] / $dbu}] [expr {[[$box getBox] yCenter] / $dbu}]" $box
+      lappend arrays $box
+    }
+  }
+  foreach box $arrays {
+    set inner [$box getBox]
+    set column [expr {[$inner xCenter] / $dbu}]
+    set row [expr {[$inner yCenter] / $dbu}]
+    set found 0
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set key "[expr {$column + $dx}] [expr {$row + $dy}]"
+        if {$found || ![dict exists $cells $key]} continue
+        foreach other [dict get $cells $key] {
+          set outer [$other getBox]
+          if {[$outer xMin] <= [$inner xMin] && [$outer xMax] >= [$inner xMax] && [$outer yMin] <= [$inner yMin] \
+            && [$outer yMax] >= [$inner yMax] && [$outer area] > [$inner area]} {
+            lappend nested $box
+            set found 1
+            break
+          }
+        }
+      }
+    }
+  }
+}
+foreach box $nested {
+  odb::dbSBox_destroy $box
+}
+puts "pdn: [llength $nested] nested V6 arrays removed"
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# pins
+# Pins are placed after the grid, so that none lands on a strap that runs to the die edge. North
+# and south pins sit on M7 alone, because their wires cross the tiles straight to the inner edges.
+set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+set south [expr {[[[$block findInst u_pipe0] getBBox] yMin] / double($dbu)}]
+set west [expr {[[[$block findInst u_pipe0] getBBox] xMin] / double($dbu)}]
+set tile_width [expr {[[[ord::get_db] findMaster exu_pipe] getWidth] / double($dbu)}]
+proc port_bits {pattern} {
+  lsort -dictionary [lmap term [get_ports $pattern] { get_full_name $term }]
+}
+proc pipe_bits {pattern pipe width} {
+  lmap bit [lsearch -all -inline -regexp [port_bits $pattern] {\[\d+\]$}] {
+    regexp {\[(\d+)\]$} $bit -> index
+    if {$index / $width != $pipe} continue
+    set bit
+  }
+}
+
+# west edge: pipes 0 to 3 face the south half, 4 to 7 and the load reports the north half
+set centre [expr {$die_height / 2}]
+set middle_low [expr {$centre - $dispatch_band / 2}]
+set middle_high [expr {$centre + $dispatch_band / 2}]
+set south_reports {}
+set north_reports {}
+for {set index 0} {$index < 11} {incr index} {
+  set bits [concat [pipe_bits {disp_wake_valid[*]} $index 1] [pipe_bits {disp_wake_spec[*]} $index 1] \
+    [pipe_bits {disp_wake_tag[*]} $index 8] [pipe_bits {disp_done_valid[*]} $index 1] \
+    [pipe_bits {disp_done_tag[*]} $index 8]]
+  if {$index < 8} { lappend bits {*}[pipe_bits {disp_credit[*]} $index 1] }
+  if {$index < 4} { lappend south_reports {*}$bits } else { lappend north_reports {*}$bits }
+}
+set_io_pin_constraint -pin_names $south_reports -region left:$south-$middle_low
+set_io_pin_constraint -pin_names $north_reports -region left:$middle_high-[expr {$die_height - $north_strip}]
+set_io_pin_constraint -pin_names [concat [port_bits {disp_valid[*]}] [port_bits {disp_uop[*]}] \
+  [port_bits {scan_in[*]}] [port_bits {scan_out[*]}] [port_bits {clk scan_clk test_mode scan_en rst_n}]] \
+  -region left:$middle_low-$middle_high
+
+# south edge: each column carries the register file ports of its south and north pipe
+for {set pipe 0} {$pipe < 8} {incr pipe} {
+  set column [expr {$pipe % 4}]
+  set x [expr {[[[$block findInst u_pipe$column] getBBox] xMin] / double($dbu)}]
+  set bits [concat [pipe_bits {rf_rd_valid[*]} [expr {2 * $pipe}] 1] \
+    [pipe_bits {rf_rd_valid[*]} [expr {2 * $pipe + 1}] 1] \
+    [pipe_bits {rf_rd_tag[*]} $pipe 16] [pipe_bits {rf_rd_data[*]} $pipe 128] \
+    [pipe_bits {rf_rd_flags[*]} $pipe 8] [pipe_bits {rf_wb_valid[*]} $pipe 1] \
+    [pipe_bits {rf_wb_tag[*]} $pipe 8] [pipe_bits {rf_wb_data[*]} $pipe 64] [pipe_bits {rf_wb_flags[*]} $pipe 4]]
+  set half [expr {$tile_width / 2}]
+  if {$pipe < 4} {
+    set_io_pin_constraint -pin_names $bits -region bottom:$x-[expr {$x + $half}]
+  } else {
+    set_io_pin_constraint -pin_names $bits -region bottom:[expr {$x + $half}]-[expr {$x + $tile_width}]
+  }
+}
+
+# north edge: load ports over the north row
+# The M7 straps split the edge into runs of about 70 slots, so the ports cannot be held together
+# as one ordered group.
+set load_bits {}
+for {set port 0} {$port < 3} {incr port} {
+  lappend load_bits {*}[concat [pipe_bits {ld_wake_valid[*]} $port 1] [pipe_bits {ld_wake_tag[*]} $port 8] \
+    [pipe_bits {ld_data_valid[*]} $port 1] [pipe_bits {ld_miss[*]} $port 1] [pipe_bits {ld_data[*]} $port 64]]
+}
+set_io_pin_constraint -pin_names $load_bits -region top:$west-$die_width
+
+# The default pin is shorter than a via's landing, so the router reached the pins from below
+# and left markers outside the die.
+set_pin_length -hor_length $pin_length -ver_length $pin_length
+place_pins -hor_layers {M4 M6} -ver_layers M7 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+
 
 write_bumps $block $bumps $bump_pad $build/bumps.csv $build/bumps.toml
 write_db $build/2_floorplan.odb

@@ -13,6 +13,7 @@ set tile_halo 1.08
 
 # pins
 set dispatch_band 80
+set pin_length 0.5
 
 # power grid
 set rail_width 0.018
@@ -28,11 +29,44 @@ set m9_strap_width 1.6
 set m9_strap_pitch 10
 set bump_pitch 50
 set bump_pad 20
+# The tiles' M5 pins and wires reach their edges, so the top's rails and M5 and M6 straps stop
+# short of them.
+set tile_grid_halo 0.3
 
 # placement
 set place_density 0.55
 set port_buffer BUFx4_ASAP7_75t_R
+set spec_region_width 6
+set load_fanout_buffer BUFx6f_ASAP7_75t_R
+set port_buffer_inset 1
 
 # scan
 set scan_chains 16
 set scan_enable_port scan_en
+
+# clock tree
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 30
+set clock_max_sink_slew 70
+# No skew is spent on data paths, because every register of the top sits on a port path and must
+# stay within 30 ps of the mean arrival.
+set clock_useful_skew 0
+
+# repair
+# Hold stops 6 ps above the uncertainty, because paths between tiles read 4 to 6 ps worse in
+# flat timing than on the tiles' models.
+set setup_margin 5
+set hold_margin 6
+set area_per_period 20
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M7
+# Over the tiles M6 and M7 carry long straight runs with no pin access, so they keep less in reserve
+# than the layers that reach the cells.
+set route_adjustment 0.25
+set upper_route_adjustment 0.10
+set route_iterations 100
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
