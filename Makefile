@@ -21,6 +21,12 @@ early-exu_pipe: $(EXU_PIPE_BUILD)/placed.def
 early-kudus_exu: $(KUDUS_EXU_BUILD)/placed.def
 	$(SIGNOFF) run signoff/kudus_exu.toml --early $< --out $(SIGNOFF_BUILD)/kudus_exu.early
 
+# in CI the top is not placed: its synthesized netlist, on views of the placed tile
+early-kudus_exu-synth:
+	$(MAKE) exu_pipe-views-placed
+	$(MAKE) kudus_exu-synth
+	$(SIGNOFF) run signoff/kudus_exu.toml --early $(KUDUS_EXU_BUILD)/1_synth.v --out $(SIGNOFF_BUILD)/kudus_exu.early
+
 # four-state simulation: no control output unknown after reset
 XPROP_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 xprop:
@@ -49,6 +55,6 @@ signoff:
 views: exu_pipe-views kudus_exu-views
 
 # what CI runs on every landing
-test: function-exu_pipe function-kudus_exu xprop xprop-bad exu_pipe-ci early-exu_pipe exu_pipe-scan exu_pipe-scan-bad
+test: function-exu_pipe function-kudus_exu xprop xprop-bad exu_pipe-ci early-exu_pipe early-kudus_exu-synth exu_pipe-scan exu_pipe-scan-bad
 
-.PHONY: test signoff views xprop xprop-bad early-exu_pipe early-kudus_exu
+.PHONY: test signoff views xprop xprop-bad early-exu_pipe early-kudus_exu early-kudus_exu-synth

@@ -70,3 +70,12 @@ name = "ld_*"
 modes = ["shift"]
 input_ns = [0.0, 0.61]
 driver = "BUFx2_ASAP7_75t_R"
+
+# clock and reset pins: their drivers only, since rst_n is bounded by its maximum delay
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+driver = "BUFx2_ASAP7_75t_R"
