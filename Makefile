@@ -47,9 +47,28 @@ signoff:
 	$(MAKE) exu_pipe-signoff || status=1; \
 	$(MAKE) kudus_exu-gds kudus_exu-views || status=1; \
 	$(SIGNOFF) run signoff/kudus_exu.toml --out $(SIGNOFF_BUILD)/kudus_exu || status=1; \
-	$(MAKE) exu_pipe-checks kudus_exu-flat || status=1; \
+	$(MAKE) exu_pipe-checks exu_pipe-power-ratio power-ratio-bad kudus_exu-flat || status=1; \
 	$(MAKE) SCAN_STAGE=final exu_pipe-scan kudus_exu-scan || status=1; \
 	exit $$status
+
+# power of the virus against the sustained workload, on the routed tile
+exu_pipe-power-ratio: $(EXU_PIPE_BUILD)/final.def
+	$(SIGNOFF) run signoff/exu_pipe.toml --only power -D power_run=test=virus --out $(SIGNOFF_BUILD)/exu_pipe.power_virus
+	$(SIGNOFF) run signoff/exu_pipe.toml --only power -D power_run=test=workload --out $(SIGNOFF_BUILD)/exu_pipe.power_workload
+	python3 scripts/power_ratio.py --min-ratio 1.3 --virus $(SIGNOFF_BUILD)/exu_pipe.power_virus/report.json \
+	  --workload $(SIGNOFF_BUILD)/exu_pipe.power_workload/report.json
+
+# the ratio check fails on a virus that draws no more than the workload
+power-ratio-bad:
+	! python3 scripts/power_ratio.py --min-ratio 1.3 --virus tests/cases/power/virus_weak.json \
+	  --workload tests/cases/power/workload.json
+
+# per-rail maps of the static drop from each level's sign-off run, for doc/images
+IR_LIMIT_exu_pipe := 0.5
+IR_LIMIT_kudus_exu := 1.9
+ir-map-%:
+	python3 scripts/ir_map.py $(SIGNOFF_BUILD)/$*/ir/VDD.voltage.csv doc/images/$*_ir_vdd.png --supply 0.7 --limit-pct $(IR_LIMIT_$*)
+	python3 scripts/ir_map.py $(SIGNOFF_BUILD)/$*/ir/VSS.voltage.csv doc/images/$*_ir_vss.png --supply 0.7 --ground --limit-pct $(IR_LIMIT_$*)
 
 # hand-off views of both levels
 views: exu_pipe-views kudus_exu-views
@@ -57,4 +76,4 @@ views: exu_pipe-views kudus_exu-views
 # what CI runs on every landing
 test: function-exu_pipe function-kudus_exu xprop xprop-bad exu_pipe-ci early-exu_pipe early-kudus_exu-synth exu_pipe-scan exu_pipe-scan-bad
 
-.PHONY: test signoff views xprop xprop-bad early-exu_pipe early-kudus_exu early-kudus_exu-synth
+.PHONY: test signoff views exu_pipe-power-ratio power-ratio-bad xprop xprop-bad early-exu_pipe early-kudus_exu early-kudus_exu-synth

@@ -1,6 +1,10 @@
 include = "signoff/exu_pipe.limits.toml"
 design = "designs/exu_pipe.json"
 
+# the sign-off workload is the power virus; the workload run is measured against it
+[vars]
+power_run = "test=virus"
+
 [files]
 synth = "build/exu_pipe/1_synth.v"
 def = "build/exu_pipe/final.def"
@@ -16,7 +20,7 @@ sdc = ["constraints/exu_pipe.shift.sdc"]
 
 
 [power]
-workload = "test=virus"
+workload = "$power_run"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 

@@ -22,9 +22,21 @@ to_ns = "window_end_ns"
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_pipe0/scan_in*", "u_pipe4/scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped in and chained after the floorplan; the functional mode holds scan_en at 0"
+reason = "scan flops are swapped in and chained after the floorplan, with the top's own flops at the heads of the chains in front of u_pipe0 and u_pipe4; the functional mode holds scan_en at 0"
+
+
+[[allow]]
+what = "constant_output"
+names = ["disp_wake_spec[8]", "disp_wake_spec[9]", "disp_wake_spec[10]"]
+reason = "a load wake is always speculative until its hit is known, so the load ports' speculative bits are tied high"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous at the pin and enters the two-flop reset synchronizer"
 
 [[macro]]
 name = "exu_pipe"

@@ -1,0 +1,153 @@
+Runs
+====
+
+Every run that decided something, in order. Setup and hold are the worst
+slack at SS (hold also at FF where measured), in ps; TNS in ps. Overflow is
+global routing overflow. Flow figures come from the router's own extraction
+unless the stage says sign-off. A record of each run follows the table where
+it decided something.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 16 10 10 10 8 8 12 20
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 1
+     - tile
+     - synthesis
+     - (estimate)
+     -
+     -
+     -
+     -
+     - 2,850 (20,436 cells)
+     - :doc:`tile_first_synthesis`
+   * - 2
+     - tile
+     - placement
+     - -31.7
+     - -630
+     - +12.4
+     - 0
+     -
+     - 3,304 (50.4%)
+     - :doc:`tile_first_synthesis`
+   * - 3
+     - top
+     - placement, stub tile views
+     - -234.9
+     - -54,400
+     - +36.1
+     -
+     -
+     - 2,102 own cells
+     - :doc:`top_first_placement`
+   * - 4
+     - tile
+     - routed
+     - -46.6
+     - -836
+     - +1.9 (FF +5.7)
+     - 0
+     - 0
+     -
+     - :doc:`tile_first_route`
+   * - 5
+     - tile
+     - routed, RTL of 06:45
+     - -53.5
+     - -1,253
+     - +17.8 (FF +7.9)
+     - 0
+     - 0
+     -
+     - :doc:`tile_first_route`
+   * - 6
+     - tile
+     - sign-off, whole run
+     - -30.9 (sign-off)
+     -
+     - pass
+     - 0
+     - 0
+     -
+     - :doc:`tile_first_route`
+   * - 7
+     - tile
+     - routed, LVT port buffers, scan flops sized
+     - -23.0
+     - -276
+     - +12.4 (FF +4.8)
+     - 0
+     - 0
+     - 3,659 (55%)
+     - :doc:`tile_first_route`
+   * - 8
+     - tile
+     - sign-off, whole run (slack, equiv, rtl, structure, gatesim fail)
+     - -6.2 (sign-off)
+     - -8.8
+     - SS +10.9, FF +4.8
+     - 0
+     - 0
+     - 3,659
+     - :doc:`tile_first_route`
+   * - 9
+     - top
+     - global route, 82.08 um tile
+     - -76.5
+     - -3,251
+     - +4.6
+     - 280 (678 after repair)
+     -
+     - 2,898 (18,137 cells)
+     - :doc:`top_route`
+   * - 10
+     - top
+     - routed, 82.08 um tile, congestion fixes
+     - -22.4 (global route)
+     - -98
+     - +24.2 (FF +6.0)
+     - 1,289 (2,930 after repair)
+     - 1
+     -
+     - :doc:`top_route`
+   * - 11
+     - top
+     - final and GDS, 81.0 um tile
+     - -21.8
+     - -33.6
+     - +26.3 (FF +8.9)
+     - 947 (1,448 after repair)
+     - 0
+     - 1,726 (14,281 cells)
+     - :doc:`top_route`
+   * - 12
+     - tile
+     - routed at depth 19, wake grant split
+     - -13.5 (flow); met at sign-off
+     - -51 (flow)
+     - SS +12.0, FF +6.4
+     - 0
+     - 0
+     - 3,552 (56%)
+     - :doc:`tile_depth19_signoff`
+   * - 13
+     - tile
+     - sign-off, whole run (bench, gatesim, structure, mutants, record rerun)
+     - met
+     -
+     - met
+     - 0
+     - 0
+     - 3,552
+     - :doc:`tile_depth19_signoff`
