@@ -30,7 +30,7 @@ it decided something.
      -
      -
      - 2,850 (20,436 cells)
-     - :doc:`tile_first_synthesis`
+     - ``tile_first_synthesis.rst``
    * - 2
      - tile
      - placement
@@ -40,7 +40,7 @@ it decided something.
      - 0
      -
      - 3,304 (50.4%)
-     - :doc:`tile_first_synthesis`
+     - ``tile_first_synthesis.rst``
    * - 3
      - top
      - placement, stub tile views
@@ -50,7 +50,7 @@ it decided something.
      -
      -
      - 2,102 own cells
-     - :doc:`top_first_placement`
+     - ``top_first_placement.rst``
    * - 4
      - tile
      - routed
@@ -60,7 +60,7 @@ it decided something.
      - 0
      - 0
      -
-     - :doc:`tile_first_route`
+     - ``tile_first_route.rst``
    * - 5
      - tile
      - routed, RTL of 06:45
@@ -70,7 +70,7 @@ it decided something.
      - 0
      - 0
      -
-     - :doc:`tile_first_route`
+     - ``tile_first_route.rst``
    * - 6
      - tile
      - sign-off, whole run
@@ -80,7 +80,7 @@ it decided something.
      - 0
      - 0
      -
-     - :doc:`tile_first_route`
+     - ``tile_first_route.rst``
    * - 7
      - tile
      - routed, LVT port buffers, scan flops sized
@@ -90,7 +90,7 @@ it decided something.
      - 0
      - 0
      - 3,659 (55%)
-     - :doc:`tile_first_route`
+     - ``tile_first_route.rst``
    * - 8
      - tile
      - sign-off, whole run (slack, equiv, rtl, structure, gatesim fail)
@@ -100,7 +100,7 @@ it decided something.
      - 0
      - 0
      - 3,659
-     - :doc:`tile_first_route`
+     - ``tile_first_route.rst``
    * - 9
      - top
      - global route, 82.08 um tile
@@ -110,7 +110,7 @@ it decided something.
      - 280 (678 after repair)
      -
      - 2,898 (18,137 cells)
-     - :doc:`top_route`
+     - ``top_route.rst``
    * - 10
      - top
      - routed, 82.08 um tile, congestion fixes
@@ -120,7 +120,7 @@ it decided something.
      - 1,289 (2,930 after repair)
      - 1
      -
-     - :doc:`top_route`
+     - ``top_route.rst``
    * - 11
      - top
      - final and GDS, 81.0 um tile
@@ -130,7 +130,7 @@ it decided something.
      - 947 (1,448 after repair)
      - 0
      - 1,726 (14,281 cells)
-     - :doc:`top_route`
+     - ``top_route.rst``
    * - 12
      - tile
      - routed at depth 19, wake grant split
@@ -140,7 +140,7 @@ it decided something.
      - 0
      - 0
      - 3,552 (56%)
-     - :doc:`tile_depth19_signoff`
+     - ``tile_depth19_signoff.rst``
    * - 13
      - tile
      - sign-off, whole run (bench, gatesim, structure, mutants, record rerun)
@@ -150,4 +150,14 @@ it decided something.
      - 0
      - 0
      - 3,552
-     - :doc:`tile_depth19_signoff`
+     - ``tile_depth19_signoff.rst``
+   * - 14
+     - top
+     - sign-off, whole run (IR, clocks, one shift hold, configuration items fail)
+     - met (tile views)
+     -
+     - shift FF -0.5
+     - 947 (1,448 after repair)
+     -
+     - 1,726
+     - ``top_signoff.rst``
