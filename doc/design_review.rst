@@ -37,7 +37,9 @@ message.
        counter run on the free clock. Only wide data registers are gated, by
        the valid of the op that loads them, and every gate's test enable is
        ``scan_en``.
-     - closed in the RTL. The scan shift simulation is not yet run.
+     - closed. The scan shift simulation ran at both levels and flushed
+       every chain. In CI it runs on the tile's placed netlist, with 8 chains
+       of 418 or 419 flops.
      - ``+test=directed`` (dependents sent to empty queues beside their
        producer's wake), ``+test=reset`` (credits counted), message model
        fault ``load_messages_no_wake_copy``, scan shift simulation
@@ -86,8 +88,9 @@ message.
      - Sources are the points where M9 straps pass under each 20 um bump pad.
        The split is now 0.5% for the tile and 1.9% for the top at the virus
        power.
-     - open. The first placement of the top has the 168 feed points. IR drop
-       is not yet run.
+     - open. Sign-off IR drop fails at both levels. The tile drops 0.556% on
+       VDD against 0.5% (run 13). The top, fed at 192 points under 32 bumps,
+       drops 4.13% on VDD and 3.79% on VSS against 1.9% (run 14).
      - sign-off IR drop at both levels, per-rail IR maps
    * - R6
      - minor
@@ -113,14 +116,17 @@ message.
      - Flags are formed in each unit before the result select. The budgets
        include 40 ps of clock OCV, and SLVT is planned for the crossbar and
        ALU.
-     - open until flat timing across the tiles is run
-     - placed timing of the result loop at SS, flat across two tiles
+     - open. Flat timing of both levels misses setup in ``func`` at SS by
+       27.5 ps, the result loop by 8.3 ps and the wake loop by 22.2 ps
+       (run 11).
+     - flat timing of both levels in ``func`` and ``shift`` at SS and FF
    * - R9
      - minor
      - The tile size cannot set the 2:1 ratio, which depends only on the
        strips.
      - The strips are fixed at 20 um west, 10 um north and 6 um south.
-     - closed. The first placement of the top has a ratio of 2.003.
+     - closed. The routed top measures 379.944 by 190.620 um, ratio 1.99
+       (run 11).
      - floorplan target script (outline ratio), placement runs of the top
    * - R10
      - minor
@@ -129,11 +135,10 @@ message.
      - Not changed. The limit is a ceiling against synthesis settings. The
        size is met by setting ``QUEUE_DEPTH`` after the first synthesis, and
        placed instances are reported against the estimate.
-     - open for the tile until it is placed at depth 19. At depth 20 it
-       placed 23,672 instances (2.9% over), so ``QUEUE_DEPTH`` was set to 19,
-       expected at about 22,900. The top placed 16,960 standard cells, 30%
-       over, mostly port buffers and repeaters.
-     - size script, first synthesis and first placement of both levels
+     - closed. At depth 20 the tile placed 23,672 instances (2.9% over), so
+       ``QUEUE_DEPTH`` was set to 19, which placed 23,129 instances (0.6%
+       over, run 12). The routed top has 14,281 cells (run 11).
+     - size script, placement of the tile at depths 20 and 19, routed top
    * - S1
      - serious
      - A load misses after rename has seen its speculative wake. Nothing
@@ -357,10 +362,10 @@ message.
        74.520 um, while the tile's first placement has an 82.08 um die. Its
        outline (355.806 by 177.660 um), channels, bumps and cell count do not
        describe the design as built.
-     - Place the top again with the tile's 82.08 um abstract. The same
-       floorplan then gives 383.616 by 191.700 um, ratio 2.001, with channels
-       of 11.664 um between columns.
-     - open
+     - Place the top again with the tile's own abstract.
+     - closed. Placed and routed on the 81.00 um tile, the top measures
+       379.944 by 190.620 um with channels of 11.880 um and 32 bumps
+       (run 11).
      - placement runs of the top, floorplan target script
 
 Checked and found sound by the reviewers: the bypass timing for consumers picked

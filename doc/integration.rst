@@ -39,13 +39,29 @@ Figures in the views come from the runs recorded in runs/.
 Placement in the core
 =====================
 
-The outline is 2:1 and follows from the tile side, which the LEF gives. The
-first placement of the top measured 355.806 by 177.660 um, but it was made with
-a tile abstract of 75.006 by 74.520 um. The tile's own first placement has an
-82.08 um die, for which the same floorplan gives 383.616 by 191.700 um. The
-outline in the hand-off LEF is the one to use. The block is designed for placement without
-rotation or mirroring, because its ports sit on the edges that face their
-neighbours.
+The outline is about 2:1 and follows from the tile side. The figures below are
+those of the routed block, with the run that measured each. Earlier placements
+of the top used other tile abstracts and gave other outlines. The outline in
+the hand-off LEF is the one to use. The block is designed for placement
+without rotation or mirroring, because its ports sit on the edges that face
+their neighbours.
+
+.. list-table:: Block outline
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Item
+     - Value
+     - Run
+   * - block
+     - 379.944 x 190.620 um, ratio 1.99
+     - 11
+   * - tile ``exu_pipe``
+     - 81.00 um square
+     - 12
+   * - channels between tiles
+     - 11.880 um
+     - 11
 
 .. list-table:: Pins by edge
    :header-rows: 1
@@ -139,9 +155,9 @@ parity of each chain's length.
    * - Chains
      - Flops per chain
    * - each of the 8 chains of a tile
-     - about 430 in the first placement of the tile
+     - 418 or 419 (run 12)
    * - 0 to 15 of the top
-     - four tile chains and a share of the top's flops, not yet measured
+     - four tile chains and a share of the top's flops
 
 Shift runs at 100 MHz on ``scan_clk`` with ``test_mode`` and ``scan_en`` at 1.
 The SDC of mode ``shift`` gives the outside delays of the scan ports. Capture
@@ -154,14 +170,43 @@ The block has one supply pair, VDD and VSS. It is fed from bumps on a 50 um
 pitch over the whole block, alternating VDD and VSS, with pads 20 um across.
 Under the bumps the block has M9 straps, an M8 mesh, and M7 straps that land on
 the tiles' M6 power pins. The chip's bump map must put bumps of the right rail
-over the block's M9 straps. The first placement of the top has 28 bumps (7 by
-4, 14 of each rail) and feeds each pad at 6 points on the two M9 straps of its
-own net. The bump locations of the hand-off are those of the final outline.
+over the block's M9 straps. Each pad is fed at 6 points, three on each of the
+two M9 straps of its own net.
+
+.. list-table:: Bumps of the routed block (run 11)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - bumps
+     - 32, 8 by 4 at 50 um pitch, 16 VDD and 16 VSS
+   * - pads
+     - 20 um across
+   * - feed points
+     - 192
 
 The static IR drop is signed off with the power virus as the workload, at most
 0.5% in a tile and 1.9% at the top per rail. The 2.4% in all is 3% at 1.25
 times the virus power, the limit of the block. IR maps of both rails at both
-levels come with the hand-off.
+levels come with the hand-off. Neither level meets its limit yet.
+
+.. list-table:: Static IR drop at the virus power, measured
+   :header-rows: 1
+   :widths: 30 25 25 20
+
+   * - Level
+     - VDD
+     - VSS
+     - Run
+   * - tile ``exu_pipe``
+     - 0.556%
+     - within 0.5%
+     - 13
+   * - top ``kudus_exu``
+     - 4.13%
+     - 3.79%
+     - 14
 
 Requirements on the neighbours
 ==============================

@@ -482,9 +482,10 @@ each by the valid of the op that loads it.
 Floorplan
 =========
 
-Figures marked as measured in this section come from the first synthesis and
-the first placement of the tile and of the top. The formulas are those of the
-plan and hold for any tile side.
+Figures marked as measured in this section come from the routed tile at
+``QUEUE_DEPTH`` = 19 (run 12) and the top routed on that tile (run 11), unless
+a table names another run. Runs are numbered as in the table of runs. The
+formulas hold for any tile side.
 
 Tile size
 ---------
@@ -492,29 +493,49 @@ Tile size
 The tile is about square. At the estimate of 23,000 instances the cell area is
 about 2,900 um2, and at 52% utilization the core needs 2,900 / 0.52 = 5,580 um2,
 a side t of about 75 um. The utilization is low because the crossbar and the
-result buses are bound by wire, not by cells. The first synthesis fixes the cell
-area and with it t. Placed instances are reported against 23,000 (tile) and
-13,000 (top), and the queue depth is set to come nearest the estimate, as the
-section Queue depth derives.
+result buses are bound by wire, not by cells. Synthesis fixes the cell area and
+with it t. Placed instances are reported against 23,000 (tile) and 13,000
+(top), and the queue depth is set to come nearest the estimate, as the section
+Queue depth derives.
 
-.. list-table:: Tile size at ``QUEUE_DEPTH`` = 20, measured
+The layout flow sizes the core from the synthesized cell area, with every flop
+counted at the area of its scan twin, adds 10% for repair and the clock tree,
+and divides by 0.52. At depth 19 this gives
+(2,764.8 + 244.1) x 1.10 / 0.52 = 6,365 um2, a side of 79.78 um, which is
+rounded up to a step of 0.54 um. A margin of 0.54 um on each side gives the
+die.
+
+.. list-table:: Tile size at ``QUEUE_DEPTH`` = 19, measured
    :header-rows: 1
-   :widths: 45 55
+   :widths: 40 40 20
 
    * - Item
      - Value
-   * - first synthesis
-     - 20,436 cells, 3,445 of them registers
-   * - core, sized at 52% from the first synthesis
-     - 81.00 um square
+     - Run
+   * - synthesis
+     - 19,896 cells
+     - 12
+   * - core
+     - 79.92 um square
+     - 12
    * - die
-     - 82.08 um square
-   * - first placement
-     - 23,672 instances, 50.4% utilization
-   * - threshold voltages in the first placement
-     - SLVT 9.8%, LVT 30.8%, RVT 59.3% of cells
-   * - scan in the first placement
-     - 8 chains of about 430 flops, ``scan_en`` tree of 7 levels
+     - 81.00 um square
+     - 12
+   * - placement
+     - 23,129 instances
+     - 12
+   * - routing
+     - 24,879 cells without taps and fill, 3,552 um2 (56% of the core)
+     - 12
+   * - SLVT share
+     - 28.6% of cells
+     - 12
+   * - scan
+     - 8 chains of 418 or 419 flops
+     - 12
+
+The first placement of the tile, at depth 20 (run 2), had a core of 81.00 um
+and a die of 82.08 um.
 
 Queue depth
 -----------
@@ -541,9 +562,9 @@ over. Trial syntheses of the same RTL cost about 690 cells an entry.
      - 26,466
 
 The first placement had 1.16 placed instances for each synthesized cell, so an
-entry costs about 800 placed instances. Depth 19 is then expected at about
-22,900 instances, 0.4% under the estimate, and depth 18 at about 22,100. The
-tile's measured figures in this section were all taken at depth 20.
+entry costs about 800 placed instances. Depth 19 was then expected at about
+22,900 instances and depth 18 at about 22,100. At depth 19 the tile placed
+23,129 instances (run 12), 0.6% over the estimate.
 
 Top outline
 -----------
@@ -564,20 +585,21 @@ the register file port buffers.
 
    * - Dimension
      - Formula
-     - At t = 75 um
+     - At t = 81 um
    * - width
      - 4t + 3 x 12 + W = 4t + 56
-     - 356 um
+     - 380 um
    * - height
      - 2t + 12 + N + S = 2t + 28
-     - 178 um
+     - 190 um
    * - area outside the tiles
      - strips and channels
-     - 18,370 um2
+     - 19,710 um2
 
 The width is exactly twice the height for any t, so the strips and not the tile
 set the 2:1 ratio. The area outside the tiles takes the top's 13,000 instances,
-about 1,600 um2 of cells at the tile's mean cell size.
+about 1,600 um2 of cells at the tile's mean cell size. The routed top has
+14,281 cells of 1,726 um2 (run 11).
 
 The floorplan places the tiles on a 0.432 um grid in x, common to the sites and
 the M3 and M5 tracks, and on a 2.16 um grid in y, common to the rows and the M4
@@ -585,34 +607,36 @@ tracks, so that every tile pin lands on a top track. The strips are rounded up
 and the channels down to these grids, and the mirrored row moves down to the
 next height at which its M4 tracks meet the top's.
 
-.. list-table:: Top outline in the first placement of the top, measured
+.. list-table:: Top outline as routed, measured
    :header-rows: 1
-   :widths: 45 55
+   :widths: 30 55 15
 
    * - Item
      - Value
+     - Run
    * - die
-     - 355.806 x 177.660 um, ratio 2.003
+     - 379.944 x 190.620 um, ratio 1.99
+     - 11
    * - strips
      - west 20.304 um, south 6.480 um, north 10.260 um
+     - 11
    * - tile x positions
-     - 20.304, 107.136, 193.968 and 280.800 um
+     - 20.304, 113.184, 206.064 and 298.944 um
+     - 11
    * - tile rows
-     - south row R0 at y 6.480 um, north row MX at y 92.880 um
+     - south row R0 at y 6.480 um, north row MX at y 99.360 um
+     - 11
    * - channels
-     - 11.826 um between columns, 11.880 um at the centre
-   * - first synthesis of the top
-     - 3,787 cells, 904 of them registers
-   * - first placement of the top
-     - 16,960 standard cells, mostly port buffers and repeaters
+     - 11.880 um between columns and at the centre
+     - 11
+   * - top cells
+     - 14,281 (1,726 um2), 18.4% of them SLVT, 2,920 hold buffers
+     - 11
 
-The first placement of the top was made with a tile abstract of
-75.006 x 74.520 um, from before the tile's own first placement, and not with
-the 82.08 um die. With the 82.08 um tile the same floorplan gives
-383.616 x 191.700 um (ratio 2.001), with channels of 11.664 um between columns
-and 10.800 um at the centre before the mirrored row is moved onto the M4 grid.
-The top's placement must be repeated with that abstract before its figures are
-used.
+With the 81.00 um tile the column step is 81.00 + 12 = 93.00 um, rounded down
+to 92.880 um on the 0.432 um grid, which leaves channels of 11.880 um. The
+first placement of the top (run 3) used a tile abstract of 75.006 x 74.520 um,
+and runs 9 and 10 the 82.08 um tile, so their outlines differ from these.
 
 Pins
 ----
@@ -628,8 +652,8 @@ outer edge.
 The inner edge carries about 1,140 pins: 544 result bits and 144 wake bits
 (valid, tag and mask) in and out, 222 from the load interface and 231 of the
 register file. Its pins use M3 (36 nm pitch) and M5 (48 nm pitch), about 2,280
-and 1,710 tracks over 82.08 um. At one pin every other track there are about
-2,000 places, so the edge is under 60% full. The pins are bit-sliced: bit b of
+and 1,690 tracks over 81.00 um. At one pin every other track there are about
+1,970 places, so the edge is under 60% full. The pins are bit-sliced: bit b of
 every bus on the inner edge sits at the same offset, which keeps the crossbar's
 bit-slices short. Control pins come first from the west.
 
@@ -641,8 +665,8 @@ Layers
 
 Tiles route on M1 to M6. One M6 track in three over a tile is kept free for the
 top, as blockage bands that the tile abstract shows, and carries the top's
-horizontal result and wake broadcast. The first placement of the tile has 54
-bands of 8 tracks in every 24, across the full width. The tile's M6 power
+horizontal result and wake broadcast. The routed tile (run 12) has 53 bands of
+8 tracks in every 24, across the full width. The tile's M6 power
 straps stay clear of those tracks. The top routes up to M7, and its vertical
 traffic (register file to the north row, load data and miss to the south row)
 crosses the tiles on M7. M8 and M9 carry only power.
@@ -650,12 +674,12 @@ crosses the tiles on M7. M8 and M9 carry only power.
 The tiles' pins and reserved tracks must fall on the top's routing grid in both
 orientations, which the placement grids above ensure.
 
-At t = 82.08 um a tile spans about 1,280 M6 tracks, of which 432 are reserved.
+At t = 81.00 um a tile spans about 1,265 M6 tracks, of which 424 are reserved.
 The busiest east-west cut lies between the first and second columns, where the
 broadcast of all eight pipes (688 bits) and the dispatch buses of the six tiles
 further east (about 410 bits) cross. Against these 1,100 wires stand the
-reserved M6 tracks of both rows (864) and M4 and M6 in the centre channel
-(about 400), about 1,260 in all. M2 in the centre channel is the remaining
+reserved M6 tracks of both rows (848) and M4 and M6 in the centre channel
+(about 400), about 1,250 in all. M2 in the centre channel is the remaining
 reserve.
 
 Clocking
@@ -714,7 +738,8 @@ Scan
 ====
 
 The design is full scan with SDFH flops, which have only a QN output, so the
-data inverts at every flop along a chain. Each tile has 8 chains. The top has
+data inverts at every flop along a chain. Each tile has 8 chains, of 418 or
+419 flops at depth 19 (run 12). The top has
 16: chain c (0 to 7) runs from ``scan_in[c]`` through the top's own flops and
 then through ``u_pipe0`` to ``u_pipe3`` to ``scan_out[c]``, and chain 8+c runs
 the same way through ``u_pipe4`` to ``u_pipe7``. The top's flops are split
@@ -733,22 +758,31 @@ and ALU, and M6 straps that are the tile's power pins. The top has M7 straps
 over the tiles that land on the tile's M6 straps, an M8 mesh, and M9 straps
 under bumps on a 50 um pitch over the whole block, VDD and VSS alternating.
 
-.. list-table:: Top grid and bumps in the first placement of the top, measured
+.. list-table:: Top grid and bumps as routed, measured
    :header-rows: 1
-   :widths: 30 70
+   :widths: 20 65 15
 
    * - Item
      - Value
+     - Run
    * - M7
      - straps 0.544 um wide at 10.8 um pitch, over the tiles' M6 power pins
+     - 11
    * - M8
      - mesh of 1.6 um straps at 10 um pitch
+     - 11
    * - M9
      - 1.6 um straps, two of the pad's own net under every bump pad
+     - 11
    * - bumps
-     - 28, 7 by 4 at 50 um, VDD and VSS alternating, 14 of each
+     - 32, 8 by 4 at 50 um, VDD and VSS alternating, 16 of each
+     - 11
    * - feed points
-     - 168, three on each of the two own-net M9 straps under every 20 um pad
+     - 192, three on each of the two own-net M9 straps under every 20 um pad
+     - 11
+
+The first placement of the top (run 3) had 28 bumps and 168 feed points on
+its smaller outline.
 
 Static IR drop
 --------------
@@ -761,19 +795,23 @@ is split as follows.
 
 .. list-table:: IR drop budget per rail, at the virus power
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 25 25 20 30
 
    * - Level
      - Budget
      - Fed from
+     - Measured
    * - tile ``exu_pipe``
      - 0.5%
      - its M6 power pins
+     - VDD 0.556% (run 13)
    * - top ``kudus_exu``
      - 1.9%
      - bump pads
+     - VDD 4.13%, VSS 3.79% (run 14)
    * - total
      - 2.4% (3.0% at 1.25 times)
+     -
      -
 
 The top is fed at the points where M9 straps pass under each bump pad (20 um
@@ -787,7 +825,8 @@ Threshold voltages
 At most 32% of the cells of each level may be SLVT. Both timing loops and the
 ``disp_wake`` outputs need at least LVT. SLVT is planned for the crossbar and
 the ALU, about 13% of a tile's cells, which leaves the rest of the share for
-repair.
+repair. The routed tile has 28.6% SLVT cells (run 12) and the routed top 18.4%
+(run 11).
 
 Timing budgets
 ==============
@@ -813,8 +852,9 @@ for data and setup.
        age-matrix pick, grant register setup
      - about 860 ps in LVT
 
-The farthest pair of pipes (0 and 7) is 3 x (t + 12), about 282 um, apart in x at
-t = 82.08 um and one channel apart in y. The 400 um of the result loop allows
+The farthest pair of pipes (0 and 7) is 3 x (t + 12), about 279 um, apart in x at
+t = 81.00 um and one channel apart in y. As routed (run 11) they are 278.640 um
+apart. The 400 um of the result loop allows
 for detours, and the wake loop adds the run from the inner edge to the wakeup
 compare.
 
