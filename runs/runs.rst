@@ -7,6 +7,9 @@ global routing overflow. Flow figures come from the router's own extraction
 unless the stage says sign-off. A record of each run follows the table where
 it decided something.
 
+The RTL was frozen at commit 849788a, after run 12 had placed and routed
+depth 19 and the bench, gate simulation and mutants had passed on it.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 10 16 10 10 10 8 8 12 20
