@@ -1,6 +1,9 @@
 include = ["signoff/kudus_exu.limits.toml", "scripts/kudus_exu.bumps.toml"]
 design = "design.json"
 
+# the router's rule check of the whole top runs past a tool's default time-out
+patience = 3
+
 [files]
 synth = "build/kudus_exu/1_synth.v"
 def = "build/kudus_exu/final.def"
