@@ -164,3 +164,13 @@ depth 19 and the bench, gate simulation and mutants had passed on it.
      -
      - 1,726
      - ``top_signoff.rst``
+   * - 15
+     - top
+     - sign-off, structure, crossings, equiv and rtl only
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``top_signoff.rst``

@@ -28,12 +28,16 @@ timed on the tile's Liberty views. The failures:
   load wake is always speculative). The configuration now lists them.
 - ``crossings``: ``rst_n`` into the reset synchronizer had no entry. The
   configuration now lists it as a reset crossing in the functional mode.
-- ``equiv`` and ``rtl``: the scan inputs of ``u_pipe0`` and ``u_pipe4`` are
-  fed from the top's own scan flops in layout. The configuration now
-  declares them as inserted.
+- ``equiv`` and ``rtl``: 16 of 8,304 tile inputs differ, the scan inputs of
+  ``u_pipe0`` and ``u_pipe4``, which the top's own scan flops at the chain
+  heads drive in layout. Declaring them as inserted failed, since that list
+  takes only ports of the top (``[[inserted]] ports: u_pipe0/scan_in*
+  matches no port of the final netlist``). They stay open.
 
-The checks that the configuration changes address were run again on their
-own afterwards; see the table of runs. Flat timing of both levels (run 11)
+Structure, crossings, equivalence and the RTL comparison were run again on
+their own with the changed configuration (run 15): structure (7 of 7) and
+crossings (3 of 3) pass, and equivalence and the RTL comparison still fail
+on the 16 scan inputs. Flat timing of both levels (run 11)
 misses setup in the functional mode at SS by 27.5 ps, with the result loop
 8.3 ps and the wake loop 22.2 ps short, where the last stretch of a
 tile-to-tile net runs unbuffered over a tile.

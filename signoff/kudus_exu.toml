@@ -25,9 +25,9 @@ to_ns = "window_end_ns"
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_pipe0/scan_in*", "u_pipe4/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and chained after the floorplan, with the top's own flops at the heads of the chains in front of u_pipe0 and u_pipe4; the functional mode holds scan_en at 0"
+reason = "scan flops are swapped in and chained after the floorplan; the functional mode holds scan_en at 0"
 
 
 [[allow]]
