@@ -24,6 +24,16 @@ timed on the tile's Liberty views. The failures:
   longest branch of the tree.
 - ``slack``: hold in shift mode at FF misses by 0.5 ps on one endpoint,
   ``rf_rd_data[657]`` to ``u_pipe5/rf_rd_data[17]``. No ECO has been run.
+- ``drc``: two V4 spacing markers where the top's straps stop short of the
+  west edge of ``u_pipe0`` and ``u_pipe4``::
+
+    fail rule/V4.S.1-2-3: 2 of 'Min. spacing between V4 : 33nm' at (20.44, 72.16) in kudus_exu, (20.39, 163.36) in kudus_exu; stock blocks have none
+
+  The deck ran on 152 of the die's 760 windows.
+- ``routing``: the router's rule check had not finished after 30 minutes.
+  The configuration now sets ``patience = 3``.
+- ``levels``: the tile's own run fails on IR drop.
+- ``record``: the top's figures were not recorded.
 - ``structure``: ``disp_wake_spec[8..10]`` are constant outputs by design (a
   load wake is always speculative). The configuration now lists them.
 - ``crossings``: ``rst_n`` into the reset synchronizer had no entry. The
