@@ -99,7 +99,7 @@ package exu_pkg;
     logic compare_signed;
   } alu_control_t;
 
-  // mask helpers
+  // mask functions
   function automatic logic [LDM_W-1:0] mask_age(input logic [LDM_W-1:0] mask);
     logic [LDM_W-1:0] aged;
     for (int port = 0; port < LOAD_PORTS; port++) begin
