@@ -2,15 +2,15 @@ name,figure,value
 exu_pipe,bench_alu_ops_per_cycle,8
 exu_pipe,bench_window_end_ns,1377.21
 exu_pipe,bench_window_start_ns,265.212
-exu_pipe,cell_area_um2,3521.65
+exu_pipe,cell_area_um2,3505.41
 exu_pipe,core_area_um2,6387.21
 exu_pipe,die_area_um2,6561
 exu_pipe,excepted_endpoints,0
 exu_pipe,exceptions,2
-exu_pipe,hold_slack_ns,0.006146
+exu_pipe,hold_slack_ns,0.003733
 exu_pipe,period_ns,1.111
-exu_pipe,power_mw,15.0326
-exu_pipe,setup_slack_ns,0.00866
+exu_pipe,power_mw,14.9976
+exu_pipe,setup_slack_ns,0.008126
 exu_pipe,synth_cells,19896
 exu_pipe,timed_endpoints,13758
-exu_pipe,wire_length_um,178229
+exu_pipe,wire_length_um,176269

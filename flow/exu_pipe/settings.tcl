@@ -26,9 +26,9 @@ set pin_corner_margin 2.0
 # power grid
 set rail_width 0.018
 set m3_strap_width 0.09
-set m3_strap_pitch 10.8
+set m3_strap_pitch 8.64
 set m5_strap_width 0.12
-set m5_strap_pitch 5.4
+set m5_strap_pitch 4.32
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
 set m6_strap_pitch 6.144
