@@ -564,6 +564,61 @@ module kudus_exu_tb;
     drain(300);
   endtask
 
+  // An op caught live at dispatch from an ALU wake with no load behind it, in the cycle
+  // that every other pipe wakes a consumer of a load, takes none of their masks.
+  // The consumers are picked in W+1 or, with late set, in W+2 from a live catch at dispatch.
+  task automatic case_independent_beside_shadow(int queue, int position, int port, bit late, bit hit);
+    load_request request;
+    op_record consumer[PIPES];
+    op_record producer;
+    op_record independent;
+    longint wake;
+    longint pick;
+    int constant;
+    wake = cycle + 8;
+    pick = wake + 1 + late;
+    request = load(random64(), wake, port, hit, 4);
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      consumer[pipe] = null;
+      if (pipe != queue) begin
+        consumer[pipe] = uop(pipe, OP_ADD, request.tag, 0, 1, IMM_W'(pipe), late ? wake : wake - 5);
+      end
+    end
+    constant = constant_tag(random64(), 4'b0000);
+    producer = uop(queue, OP_XOR, constant_tag(random64(), 4'b0000), 0, 1, IMM_W'(queue + 1), pick - 2);
+    if (position == 0) begin
+      independent = uop(queue, OP_SUB, producer.dst, constant, 0, '0, pick);
+    end else begin
+      independent = uop(queue, OP_SUB, constant, producer.dst, 0, '0, pick);
+    end
+
+    // setup timing, before any replay
+    while (cycle <= wake + 3) begin
+      step();
+    end
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      if (consumer[pipe] != null && consumer[pipe].wake_cycle != pick + 1) begin
+        report_error($sformatf("shadow case: load consumer in queue %0d woken in %0d, expected %0d",
+                               pipe, consumer[pipe].wake_cycle, pick + 1));
+      end
+    end
+    if (producer.wake_cycle != pick + 1 || independent.presented != pick || independent.src_ready[position]) begin
+      report_error($sformatf("shadow case: producer woken in %0d, independent op presented in %0d, expected %0d and %0d",
+                             producer.wake_cycle, independent.presented, pick + 1, pick));
+    end
+    drain(200);
+
+    if (independent.wake_cycle != pick + 3 || independent.wake_spec) begin
+      report_error($sformatf("load port %0d, queue %0d source %0d: independent tag %0d woken in %0d spec %0d, expected %0d spec 0",
+                             port, queue, position + 1, independent.dst, independent.wake_cycle, independent.wake_spec, pick + 3));
+    end
+    if (!independent.done || independent.kills != 0 || independent.done_cycle != pick + 6) begin
+      report_error($sformatf("load port %0d, queue %0d source %0d: independent tag %0d killed %0d times, done %0d in %0d, expected in %0d",
+                             port, queue, position + 1, independent.dst, independent.kills, independent.done,
+                             independent.done_cycle, pick + 6));
+    end
+  endtask
+
   // R6: add-carry and subtract-borrow chains across the pipes
   task automatic case_carry_chain();
     int previous;
@@ -1122,6 +1177,13 @@ module kudus_exu_tb;
         case_lost_pick();
         case_kill_window(0);
         case_kill_window(1);
+        for (int port = 0; port < LOAD_PORTS; port++) begin
+          for (int position = 0; position < 2; position++) begin
+            case_independent_beside_shadow((2 * port + position) % PIPES, position, port, 0, 1);
+            case_independent_beside_shadow((2 * port + position + 3) % PIPES, position, port, 0, 0);
+            case_independent_beside_shadow((2 * port + position + 6) % PIPES, position, port, 1, 0);
+          end
+        end
         case_carry_chain();
         case_carry_sources(1);
         case_carry_sources(0);
