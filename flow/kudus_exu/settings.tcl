@@ -43,6 +43,7 @@ set port_buffer_inset 1
 # scan
 set scan_chains 16
 set scan_enable_port scan_en
+set scan_out_buffer BUFx2_ASAP7_75t_R
 
 # clock tree
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
