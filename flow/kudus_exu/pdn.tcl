@@ -17,9 +17,13 @@ source $::env(SCRIPTS_DIR)/bumps.tcl
 set bumps [bump_array $block $bump_pitch]
 
 # core grid
-# Rails, M5 and M6 fill the strips and channels and stop at the tiles. M7 to M9 cover the block.
-# Each rail has an M9 strap every 10 um, VDD 7.5 um and VSS 2.5 um west of each bump column, so
-# every 20 um pad covers two straps of its own net.
+# Rails, M3, M5 and M6 fill the strips and channels and stop at the tiles. M7 to M9 cover the
+# block. Each rail has an M9 strap every 5 um, VSS on the bump columns and VDD 2.5 um off them,
+# so every 20 um pad covers four straps of its own net.
+# In run 14 the load repeaters at the mouths of the channels dropped 3.5% with M5 every 5.4 um
+# and no M3, and the tiles' current through M8 and M9 at 10 um added the rest of 4.1%. M5
+# every 1.62 um with M3 between, and M8 and M9 at nearly their widest, gave 1.3% on the same
+# placement.
 set die [$block getDieArea]
 set first_column [expr {[lindex $bumps 0 1] - [$die xMin] / double($dbu)}]
 set m9_vdd [expr {$first_column - 7.5}]
@@ -27,15 +31,15 @@ set m9_vdd [expr {$m9_vdd - floor($m9_vdd / $m9_strap_pitch) * $m9_strap_pitch}]
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid top -layer M3 -width $m3_strap_width -pitch $m3_strap_pitch -offset [expr {$m5_strap_pitch / 4}]
 add_pdn_stripe -grid top -layer M5 -width $m5_strap_width -pitch $m5_strap_pitch -offset 1.08
 add_pdn_stripe -grid top -layer M6 -width $m6_strap_width -pitch $m6_strap_pitch -offset 1.536
 add_pdn_stripe -grid top -layer M7 -width $m7_strap_width -pitch $m7_strap_pitch -offset 2.7 -extend_to_boundary
 add_pdn_stripe -grid top -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch -offset 2.5 -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -nets VDD -width $m9_strap_width -pitch $m9_strap_pitch -offset $m9_vdd \
-  -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -nets VSS -width $m9_strap_width -pitch $m9_strap_pitch \
-  -offset [expr {$m9_vdd + $m9_strap_pitch / 2}] -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch -offset $m9_vdd \
+  -spacing [expr {$m9_strap_pitch / 2 - $m9_strap_width}] -starts_with POWER -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M3}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 # the stock V6 and V8 arrays break the cut spacing rules

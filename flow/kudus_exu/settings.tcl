@@ -18,15 +18,17 @@ set pin_length 0.5
 # power grid
 set rail_width 0.018
 set m5_strap_width 0.12
-set m5_strap_pitch 5.4
+set m5_strap_pitch 1.62
+set m3_strap_width 0.09
+set m3_strap_pitch 3.24
 set m6_strap_width 0.288
 set m6_strap_pitch 6.144
 set m7_strap_width 0.544
 set m7_strap_pitch 10.8
-set m8_strap_width 1.6
-set m8_strap_pitch 10
-set m9_strap_width 1.6
-set m9_strap_pitch 10
+set m8_strap_width 2.0
+set m8_strap_pitch 6.25
+set m9_strap_width 1.44
+set m9_strap_pitch 5
 set bump_pitch 50
 set bump_pad 20
 # The tiles' M5 pins and wires reach their edges, so the top's rails and M5 and M6 straps stop
