@@ -72,6 +72,17 @@ puts [format "die %.3f x %.3f um, tile %.3f x %.3f um, channels %.3f (x) %.3f (y
   $die_width $die_height $tile_width $tile_height \
   [expr {$x_step - $tile_width}] [expr {$y_step - $tile_height}]]
 
+# The tiles' west edge pins sit on M4 next to the tiles' own V4 cuts, which their abstracts do not
+# show. An M5 blockage along each west edge keeps the top's V4 cuts out of the tile, so the router
+# reaches those pins on M4 from the west strip or the channel.
+set m5 [[[ord::get_db] getTech] findLayer M5]
+set edge_dbu [expr {round($west_pin_keepout * $dbu)}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $m5 [$box xMin] [$box yMin] [expr {[$box xMin] + $edge_dbu}] [$box yMax]
+}
+
 # taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $tile_halo -halo_width_y $tile_halo

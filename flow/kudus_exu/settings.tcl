@@ -10,6 +10,8 @@ set site_name asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set tile_halo 1.08
+# width of the M5 blockage along each tile's west edge
+set west_pin_keepout 1.0
 
 # pins
 set dispatch_band 80
