@@ -54,6 +54,8 @@ set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 30
 set clock_max_sink_slew 70
+# farthest a leaf buffer may sit from the centre of its registers
+set clock_leaf_reach 30
 # No skew is spent on data paths, because every register of the top sits on a port path and must
 # stay within 30 ps of the mean arrival.
 set clock_useful_skew 0
