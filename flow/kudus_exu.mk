@@ -124,8 +124,22 @@ $(eval $(call stage_stamp,$(KUDUS_EXU_STAMPS)/route.sum,$(KUDUS_EXU_BUILD)/5_1_g
 $(KUDUS_EXU_BUILD)/5_2_route.odb: $(KUDUS_EXU_STAMPS)/route.sum
 	$(KUDUS_EXU_CORNER_ENV) $(call pnr_stage,$(KUDUS_EXU_FLOW)/route.tcl,$(KUDUS_EXU_BUILD)/logs/5_2_route.log)
 
+# repair on extracted wires, then an incremental route: setup and hold in the functional mode,
+# then hold in shift mode
+$(eval $(call stage_stamp,$(KUDUS_EXU_STAMPS)/eco.sum,$(KUDUS_EXU_BUILD)/5_2_route.odb $(KUDUS_EXU_SDC) \
+  $(KUDUS_EXU_CORNER_TCL) $(KUDUS_EXU_FLOW)/eco.tcl $(PNR_TOP_ROUTE_HOOK)))
+$(KUDUS_EXU_BUILD)/5_3_eco.odb: $(KUDUS_EXU_STAMPS)/eco.sum
+	$(KUDUS_EXU_CORNER_ENV) ECO_FROM=5_2_route.odb ECO_STAGE=5_3_eco ECO_CHECKS=all \
+	  $(call pnr_stage,$(KUDUS_EXU_FLOW)/eco.tcl,$(KUDUS_EXU_BUILD)/logs/5_3_eco.log)
+
+$(eval $(call stage_stamp,$(KUDUS_EXU_STAMPS)/eco_shift.sum,$(KUDUS_EXU_BUILD)/5_3_eco.odb $(KUDUS_EXU_SHIFT_SDC) \
+  $(KUDUS_EXU_CORNER_TCL) $(KUDUS_EXU_FLOW)/eco.tcl $(PNR_TOP_ROUTE_HOOK)))
+$(KUDUS_EXU_BUILD)/5_4_eco_shift.odb: $(KUDUS_EXU_STAMPS)/eco_shift.sum
+	$(KUDUS_EXU_CORNER_ENV) SDC_FILE=$(abspath $(KUDUS_EXU_SHIFT_SDC)) ECO_FROM=5_3_eco.odb ECO_STAGE=5_4_eco_shift \
+	  ECO_CHECKS=hold $(call pnr_stage,$(KUDUS_EXU_FLOW)/eco.tcl,$(KUDUS_EXU_BUILD)/logs/5_4_eco_shift.log)
+
 # fill, final database, netlist and parasitics
-$(eval $(call stage_stamp,$(KUDUS_EXU_STAMPS)/finish.sum,$(KUDUS_EXU_BUILD)/5_2_route.odb $(KUDUS_EXU_SDC) \
+$(eval $(call stage_stamp,$(KUDUS_EXU_STAMPS)/finish.sum,$(KUDUS_EXU_BUILD)/5_4_eco_shift.odb $(KUDUS_EXU_SDC) \
   $(KUDUS_EXU_CORNER_TCL) $(KUDUS_EXU_FLOW)/finish.tcl))
 $(KUDUS_EXU_BUILD)/final.odb: $(KUDUS_EXU_STAMPS)/finish.sum
 	$(KUDUS_EXU_CORNER_ENV) $(call pnr_stage,$(KUDUS_EXU_FLOW)/finish.tcl,$(KUDUS_EXU_BUILD)/logs/6_finish.log)
@@ -205,11 +219,12 @@ kudus_exu-place: $(KUDUS_EXU_BUILD)/placed.def $(KUDUS_EXU_BUILD)/placed.jpg \
 kudus_exu-cts: $(KUDUS_EXU_BUILD)/4_cts.odb
 kudus_exu-global-route: $(KUDUS_EXU_BUILD)/5_1_global_route.odb
 kudus_exu-route: $(KUDUS_EXU_BUILD)/5_2_route.odb
+kudus_exu-eco: $(KUDUS_EXU_BUILD)/5_4_eco_shift.odb
 kudus_exu-final: $(KUDUS_EXU_BUILD)/final.def $(KUDUS_EXU_BUILD)/final.jpg
 kudus_exu-gds: $(KUDUS_EXU_BUILD)/final.gds
 kudus_exu-flat: $(KUDUS_EXU_FLAT)
 kudus_exu-views: $(KUDUS_EXU_VIEWS)
 
-.PHONY: kudus_exu-synth kudus_exu-floorplan kudus_exu-global-place kudus_exu-place kudus_exu-bumps \
+.PHONY: kudus_exu-synth kudus_exu-eco kudus_exu-floorplan kudus_exu-global-place kudus_exu-place kudus_exu-bumps \
   kudus_exu-cts kudus_exu-global-route kudus_exu-route kudus_exu-final kudus_exu-gds kudus_exu-flat kudus_exu-views \
   kudus_exu-flat-bad

@@ -65,6 +65,9 @@ set clock_useful_skew 0
 # flat timing than on the tiles' models.
 set setup_margin 5
 set hold_margin 6
+# In shift mode only failing ends are repaired, because buffers added for margin land on
+# functional input paths whose setup that stage does not time.
+set shift_hold_margin 0
 set area_per_period 20
 
 # routing
