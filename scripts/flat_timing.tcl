@@ -92,16 +92,34 @@ puts $out "mode $mode, corner $corner"
 puts $out $annotation
 close $out
 
-set setup [worst_slack -max]
-set hold [worst_slack -min]
-set summary [list [format "setup worst %.1f ps, total %.1f ps" $setup [total_negative_slack -max]] \
-  [format "hold worst %.1f ps, total %.1f ps" $hold [total_negative_slack -min]]]
+# Paths between registers decide. The port budgets count from the mean clock arrival, which here
+# takes in the tiles' registers as well and lies about 50 ps later than at the top, where sign-off
+# times the ports on the tiles' views. Port paths are reported, not judged.
+proc register_slack {side} {
+  set path [lindex [find_timing_paths -path_delay $side -from [all_registers -clock_pins] \
+    -to [all_registers -data_pins]] 0]
+  if {$path eq ""} {
+    error "no $side path between registers"
+  }
+  sta::time_sta_ui [$path slack]
+}
+if {[catch {
+  set setup [register_slack max]
+  set hold [register_slack min]
+} message]} {
+  fail "registers: $message"
+  finish
+}
+set summary [list [format "setup worst %.1f ps between registers, %.1f ps on all paths (total %.1f ps)" $setup \
+  [worst_slack -max] [total_negative_slack -max]] \
+  [format "hold worst %.1f ps between registers, %.1f ps on all paths (total %.1f ps)" $hold \
+  [worst_slack -min] [total_negative_slack -min]]]
 puts [join $summary \n]
 if {$setup < 0} {
-  fail "setup: worst slack $setup ps"
+  fail "setup: worst slack $setup ps between registers"
 }
 if {$hold < 0} {
-  fail "hold: worst slack $hold ps"
+  fail "hold: worst slack $hold ps between registers"
 }
 
 if {[catch {
