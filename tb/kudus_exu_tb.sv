@@ -619,6 +619,82 @@ module kudus_exu_tb;
     end
   endtask
 
+  // Each entry above the first waits for the wake of a producer picked in W+1 from a load that
+  // misses, so the kill reaches it only through the mask it caught. The producer's pipe turns with
+  // the entry and the rotation, so eight rotations give every entry every pipe's wake.
+  task automatic case_shadow_entries(int rotation, int position);
+    load_request request[LOAD_PORTS];
+    op_record producer[PIPES];
+    op_record consumer[PIPES][QUEUE_DEPTH];
+    longint start;
+    longint wake;
+    int constant;
+    start = cycle + 2;
+    wake = start + QUEUE_DEPTH + 3;
+    constant = constant_tag(random64(), 4'b0000);
+    for (int port = 0; port < LOAD_PORTS; port++) begin
+      request[port] = load(random64(), wake, port, 0, 2);
+      if (request[port] == null) begin
+        return;
+      end
+    end
+
+    // producers at entry 0, then one consumer a cycle per queue into entries 1 and up
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      producer[pipe] = uop(pipe, OP_ADD, request[pipe % LOAD_PORTS].tag, 0, 1, IMM_W'(pipe + 1), start, 0);
+    end
+    for (int entry = 1; entry < QUEUE_DEPTH; entry++) begin
+      for (int queue = 0; queue < PIPES; queue++) begin
+        int source;
+        logic [OPCODE_W-1:0] opcode;
+        source = producer[(queue + entry + rotation) % PIPES].dst;
+        case (entry % 3)
+          0: opcode = OP_XOR;
+          1: opcode = OP_SUB;
+          default: opcode = OP_ADD;
+        endcase
+        if (position == 0) begin
+          consumer[queue][entry] = uop(queue, opcode, source, constant, 0, '0, start, 0);
+        end else begin
+          consumer[queue][entry] = uop(queue, opcode, constant, source, 0, '0, start, 0);
+        end
+      end
+    end
+
+    // setup timing, before any replay
+    while (cycle <= wake + 3) begin
+      step();
+    end
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      if (producer[pipe].wake_cycle != wake + 2) begin
+        report_error($sformatf("shadow entries: producer in pipe %0d woken in %0d, expected %0d",
+                               pipe, producer[pipe].wake_cycle, wake + 2));
+      end
+    end
+    for (int queue = 0; queue < PIPES; queue++) begin
+      for (int entry = 1; entry < QUEUE_DEPTH; entry++) begin
+        if (consumer[queue][entry].presented < 0 || consumer[queue][entry].presented > wake) begin
+          report_error($sformatf("shadow entries: queue %0d entry %0d presented in %0d, after the load wake in %0d",
+                                 queue, entry, consumer[queue][entry].presented, wake));
+        end
+      end
+    end
+    drain(300);
+
+    // a killed source waits for the replay of its producer
+    for (int queue = 0; queue < PIPES; queue++) begin
+      for (int entry = 1; entry < QUEUE_DEPTH; entry++) begin
+        op_record source;
+        source = producer[(queue + entry + rotation) % PIPES];
+        if (!consumer[queue][entry].done || consumer[queue][entry].wake_cycle <= source.wake_cycle) begin
+          report_error($sformatf("shadow entries: queue %0d entry %0d source %0d (tag %0d) picked in %0d, producer in pipe %0d picked again in %0d",
+                                 queue, entry, position + 1, consumer[queue][entry].dst, consumer[queue][entry].wake_cycle - 1,
+                                 source.queue, source.wake_cycle - 1));
+        end
+      end
+    end
+  endtask
+
   // R6: add-carry and subtract-borrow chains across the pipes
   task automatic case_carry_chain();
     int previous;
@@ -1183,6 +1259,10 @@ module kudus_exu_tb;
             case_independent_beside_shadow((2 * port + position + 3) % PIPES, position, port, 0, 0);
             case_independent_beside_shadow((2 * port + position + 6) % PIPES, position, port, 1, 0);
           end
+        end
+        for (int rotation = 0; rotation < PIPES; rotation++) begin
+          case_shadow_entries(rotation, 0);
+          case_shadow_entries(rotation, 1);
         end
         case_carry_chain();
         case_carry_sources(1);
