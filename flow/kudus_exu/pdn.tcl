@@ -44,8 +44,11 @@ add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 # the stock V6 and V8 arrays break the cut spacing rules
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
-add_pdn_connect -grid top -layers {M7 M8}
-add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+# Cuts between M7, M8 and M9 are spaced out: at the finest pitch the wide M8 and M9 straps took a
+# million cuts, which kept the router's rule check of the top busy for over half an hour, and the
+# spaced arrays add 0.1% of drop.
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch [list $m8_cut_pitch $m8_cut_pitch]
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch [list $m9_cut_pitch $m9_cut_pitch]
 
 # tiles, from their M6 straps
 define_pdn_grid -macro -cells exu_pipe -name tile -voltage_domains CORE \

@@ -31,6 +31,8 @@ set m8_strap_width 2.0
 set m8_strap_pitch 6.25
 set m9_strap_width 1.44
 set m9_strap_pitch 5
+set m8_cut_pitch 0.3
+set m9_cut_pitch 0.456
 set bump_pitch 50
 set bump_pad 20
 # The tiles' M5 pins and wires reach their edges, so the top's rails and M5 and M6 straps stop
