@@ -53,7 +53,7 @@ $(EXU_PIPE_BUILD)/placed.def: $(EXU_PIPE_BUILD)/3_place.odb
 EXU_PIPE_BACK_ENV = $(EXU_PIPE_ENV) CORNERS="SS FF"
 EXU_PIPE_BACK_TCL := flow/common/corner.tcl $(EXU_PIPE_FLOW)/settings.tcl $(EXU_PIPE_FLOW)/backend_settings.tcl \
   $(PNR_REPAIR_HOOK)
-EXU_PIPE_BACK := 4_cts.odb 5_1_global_route.odb 5_2_route.odb 5_3_eco.odb final.odb
+EXU_PIPE_BACK := 4_cts.odb 5_1_global_route.odb 5_2_route.odb 5_3_eco.odb 5_4_vt.odb final.odb
 $(addprefix $(EXU_PIPE_BUILD)/,$(EXU_PIPE_BACK)): private FLOW_THREADS = 6
 
 # clock tree, then setup and hold repair
@@ -80,11 +80,17 @@ $(eval $(call stage_stamp,$(EXU_PIPE_STAMPS)/eco.sum,$(EXU_PIPE_BUILD)/5_2_route
 $(EXU_PIPE_BUILD)/5_3_eco.odb: $(EXU_PIPE_STAMPS)/eco.sum
 	$(EXU_PIPE_BACK_ENV) $(call pnr_stage,$(EXU_PIPE_FLOW)/eco.tcl,$(EXU_PIPE_BUILD)/logs/5_3_eco.log)
 
+# SLVT cells with slack to spare back to LVT, in place
+$(eval $(call stage_stamp,$(EXU_PIPE_STAMPS)/vt.sum,$(EXU_PIPE_BUILD)/5_3_eco.odb $(EXU_PIPE_SDC) \
+  $(EXU_PIPE_BACK_TCL) $(EXU_PIPE_FLOW)/vt_swap.tcl))
+$(EXU_PIPE_BUILD)/5_4_vt.odb: $(EXU_PIPE_STAMPS)/vt.sum
+	$(EXU_PIPE_BACK_ENV) $(call pnr_stage,$(EXU_PIPE_FLOW)/vt_swap.tcl,$(EXU_PIPE_BUILD)/logs/5_4_vt.log)
+
 # fill, final database, netlist and parasitics
-$(eval $(call stage_stamp,$(EXU_PIPE_STAMPS)/finish.sum,$(EXU_PIPE_BUILD)/5_3_eco.odb $(EXU_PIPE_SDC) \
+$(eval $(call stage_stamp,$(EXU_PIPE_STAMPS)/finish.sum,$(EXU_PIPE_BUILD)/5_4_vt.odb $(EXU_PIPE_SDC) \
   $(EXU_PIPE_BACK_TCL) $(EXU_PIPE_FLOW)/finish.tcl))
 $(addprefix $(EXU_PIPE_BUILD)/,final.odb final.def final.v final.spef) &: $(EXU_PIPE_STAMPS)/finish.sum
-	$(EXU_PIPE_BACK_ENV) FINISH_FROM=5_3_eco.odb $(call pnr_stage,$(EXU_PIPE_FLOW)/finish.tcl,$(EXU_PIPE_BUILD)/logs/6_finish.log)
+	$(EXU_PIPE_BACK_ENV) FINISH_FROM=5_4_vt.odb $(call pnr_stage,$(EXU_PIPE_FLOW)/finish.tcl,$(EXU_PIPE_BUILD)/logs/6_finish.log)
 
 # the cells' layouts merged into the routed DEF
 $(EXU_PIPE_BUILD)/final.gds: $(EXU_PIPE_BUILD)/final.def flow/common/stream_gds.py

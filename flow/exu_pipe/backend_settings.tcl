@@ -26,3 +26,7 @@ set route_adjustment 0.25
 # spacing to wires.
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
+# SLVT cells with this much setup slack go back to LVT after the ECO, most slack first, until the
+# share below is reached
+set vt_swap_slack 50
+set vt_target_share 0.30
