@@ -138,8 +138,30 @@ $(KUDUS_EXU_BUILD)/5_4_eco_shift.odb: $(KUDUS_EXU_STAMPS)/eco_shift.sum
 	$(KUDUS_EXU_CORNER_ENV) SDC_FILE=$(abspath $(KUDUS_EXU_SHIFT_SDC)) ECO_FROM=5_3_eco.odb ECO_STAGE=5_4_eco_shift \
 	  ECO_CHECKS=hold $(call pnr_stage,$(KUDUS_EXU_FLOW)/eco.tcl,$(KUDUS_EXU_BUILD)/logs/5_4_eco_shift.log)
 
+$(KUDUS_EXU_BUILD)/5_4_eco_shift.v $(KUDUS_EXU_BUILD)/5_4_eco_shift.spef: $(KUDUS_EXU_BUILD)/5_4_eco_shift.odb ;
+
+# flat timing of the repaired top with the tile, listing the top's cells on register paths within
+# the margin; the check itself fails while such paths exist, so only its list is taken here
+KUDUS_EXU_ECO_CELLS := $(KUDUS_EXU_BUILD)/flat_eco/cells.txt
+KUDUS_EXU_ECO_MARGIN := 5
+$(KUDUS_EXU_ECO_CELLS): $(KUDUS_EXU_BUILD)/5_4_eco_shift.v $(KUDUS_EXU_BUILD)/5_4_eco_shift.spef \
+  $(KUDUS_EXU_TILE_PARASITICS) $(KUDUS_EXU_TILE_VIEWS) scripts/flat_timing.tcl $(KUDUS_EXU_SDC)
+	mkdir -p $(@D)
+	env FLAT_ECO_CELLS=$(abspath $@).new FLAT_ECO_MARGIN=$(KUDUS_EXU_ECO_MARGIN) \
+	  $(call kudus_exu_flat,func,SS,$(KUDUS_EXU_BUILD)/5_4_eco_shift.v:$(KUDUS_EXU_BUILD)/5_4_eco_shift.spef,$(@D)/func_SS.rpt) \
+	  > $(@D)/func_SS.log 2>&1 || true
+	grep '^flat eco:' $(@D)/func_SS.log
+	mv $@.new $@
+
+# flat ECO: those cells sized up and their nets routed again
+$(eval $(call stage_stamp,$(KUDUS_EXU_STAMPS)/eco_flat.sum,$(KUDUS_EXU_BUILD)/5_4_eco_shift.odb $(KUDUS_EXU_ECO_CELLS) \
+  $(KUDUS_EXU_SDC) $(KUDUS_EXU_CORNER_TCL) $(KUDUS_EXU_FLOW)/eco_flat.tcl $(PNR_TOP_ROUTE_HOOK)))
+$(KUDUS_EXU_BUILD)/5_5_eco_flat.odb: $(KUDUS_EXU_STAMPS)/eco_flat.sum
+	$(KUDUS_EXU_CORNER_ENV) ECO_CELLS=$(abspath $(KUDUS_EXU_ECO_CELLS)) \
+	  $(call pnr_stage,$(KUDUS_EXU_FLOW)/eco_flat.tcl,$(KUDUS_EXU_BUILD)/logs/5_5_eco_flat.log)
+
 # fill, final database, netlist and parasitics
-$(eval $(call stage_stamp,$(KUDUS_EXU_STAMPS)/finish.sum,$(KUDUS_EXU_BUILD)/5_4_eco_shift.odb $(KUDUS_EXU_SDC) \
+$(eval $(call stage_stamp,$(KUDUS_EXU_STAMPS)/finish.sum,$(KUDUS_EXU_BUILD)/5_5_eco_flat.odb $(KUDUS_EXU_SDC) \
   $(KUDUS_EXU_CORNER_TCL) $(KUDUS_EXU_FLOW)/finish.tcl))
 $(KUDUS_EXU_BUILD)/final.odb: $(KUDUS_EXU_STAMPS)/finish.sum
 	$(KUDUS_EXU_CORNER_ENV) $(call pnr_stage,$(KUDUS_EXU_FLOW)/finish.tcl,$(KUDUS_EXU_BUILD)/logs/6_finish.log)
@@ -219,7 +241,7 @@ kudus_exu-place: $(KUDUS_EXU_BUILD)/placed.def $(KUDUS_EXU_BUILD)/placed.jpg \
 kudus_exu-cts: $(KUDUS_EXU_BUILD)/4_cts.odb
 kudus_exu-global-route: $(KUDUS_EXU_BUILD)/5_1_global_route.odb
 kudus_exu-route: $(KUDUS_EXU_BUILD)/5_2_route.odb
-kudus_exu-eco: $(KUDUS_EXU_BUILD)/5_4_eco_shift.odb
+kudus_exu-eco: $(KUDUS_EXU_BUILD)/5_5_eco_flat.odb
 kudus_exu-final: $(KUDUS_EXU_BUILD)/final.def $(KUDUS_EXU_BUILD)/final.jpg
 kudus_exu-gds: $(KUDUS_EXU_BUILD)/final.gds
 kudus_exu-flat: $(KUDUS_EXU_FLAT)

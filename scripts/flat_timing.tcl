@@ -201,4 +201,26 @@ if {[catch {
 } message]} {
   fail "reports: $message"
 }
+
+# top cells on register paths short of the margin, for the layout's flat ECO
+if {[info exists ::env(FLAT_ECO_CELLS)] && [catch {
+  set cells {}
+  foreach path [find_timing_paths -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+    -group_path_count 200 -endpoint_path_count 1 -slack_max $::env(FLAT_ECO_MARGIN)] {
+    foreach point [get_property $path points] {
+      set name [get_full_name [get_cells -of_objects [get_property $point pin]]]
+      if {[string first / $name] < 0} {
+        dict set cells $name [sta::time_sta_ui [$path slack]]
+      }
+    }
+  }
+  set out [open $::env(FLAT_ECO_CELLS) w]
+  dict for {name slack} $cells {
+    puts $out "$name $slack"
+  }
+  close $out
+  puts "flat eco: [dict size $cells] top cells on paths short of $::env(FLAT_ECO_MARGIN) ps"
+} message]} {
+  fail "eco cells: $message"
+}
 finish

@@ -72,3 +72,6 @@ check_placement -verbose
 global_connect
 
 write_db $build/$stage.odb
+write_verilog $build/$stage.v
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/$stage.spef

@@ -71,6 +71,12 @@ set hold_margin 6
 # functional input paths whose setup that stage does not time.
 set shift_hold_margin 0
 set area_per_period 20
+# flat ECO: cells on register paths within the margin of flat timing go up two sizes
+set eco_size_steps 2
+set eco_sizes {
+  BUF {x2 x3 x4 x6f x8 x10 x12f x16f}
+  INV {x1 x2 x3 x4 x5 x6 x8 x11 x13}
+}
 
 # routing
 set min_routing_layer M2
