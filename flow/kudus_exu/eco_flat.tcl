@@ -19,6 +19,9 @@ proc next_size {master steps} {
   if {![regexp {^([A-Z]+)(x[0-9p]+f?)(_ASAP7_75t_[A-Z]+)$} $master -> family size flavor]} {
     return ""
   }
+  if {![dict exists $::eco_sizes $family]} {
+    return ""
+  }
   set sizes [dict get $::eco_sizes $family]
   set index [lsearch -exact $sizes $size]
   if {$index < 0} {
