@@ -9,7 +9,7 @@ exu_pipe,excepted_endpoints,0
 exu_pipe,exceptions,2
 exu_pipe,hold_slack_ns,0.003733
 exu_pipe,period_ns,1.111
-exu_pipe,power_mw,14.9976
+exu_pipe,power_mw,14.9529
 exu_pipe,setup_slack_ns,0.008126
 exu_pipe,synth_cells,19896
 exu_pipe,timed_endpoints,13758

@@ -45,3 +45,39 @@ mutant (30 of 30 caught), and run 18 on the files of commit 83dd1a9 passed
 every check (``SIGNOFF PASS exu_pipe: 26 passed``) and recorded its figures.
 The flow's own final report read -8.9 ps of setup on the wake outputs, against
 +8.1 ps at sign-off.
+
+Bench and threshold swap
+------------------------
+
+The bench gained a second directed case, for the survivor of the top's
+mutation run, and run 21 on the files of commit f16ce8a passed every check
+on the same layout. The project's own count then found the routed tile at
+35.3% SLVT cells (8,680 of 24,558) against the 32% of the specification,
+where run 13 had 28.6%: the denser grid cost repair more SLVT. A stage after
+the ECO swaps SLVT cells with at least 50 ps of setup slack at SS to LVT in
+place, clock network aside, until 30% is reached. It swapped 1,313 of 7,172
+such cells. Run 23, on the files of commit 71ec7f3, passed every check
+(``SIGNOFF PASS exu_pipe: 26 passed``) with the same slack as run 18 and
+15.0 mW at the virus.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 21
+     - Run 23
+   * - SLVT cells
+     - 8,680 (35.3 %)
+     - 7,367 (30.0 %)
+   * - LVT cells
+     - 4,100 (16.7 %)
+     - 5,413 (22.0 %)
+   * - Setup, hold at sign-off
+     - +8.1 ps, +3.7 ps
+     - +8.1 ps, +3.7 ps
+   * - IR drop VDD, VSS
+     - 0.391 %, 0.328 %
+     - 0.391 %, 0.328 %
+   * - Power at the virus
+     - 15.00 mW
+     - 14.95 mW
