@@ -170,10 +170,10 @@ The block has one supply pair, VDD and VSS. It is fed from bumps on a 50 um
 pitch over the whole block, alternating VDD and VSS, with pads 20 um across.
 Under the bumps the block has M9 straps, an M8 mesh, and M7 straps that land on
 the tiles' M6 power pins. The chip's bump map must put bumps of the right rail
-over the block's M9 straps. Each pad is fed at 6 points, three on each of the
-two M9 straps of its own net.
+over the block's M9 straps. Each pad is fed at 12 points, three on each of the
+four M9 straps of its own net.
 
-.. list-table:: Bumps of the routed block (run 11)
+.. list-table:: Bumps of the routed block (run 24)
    :header-rows: 1
    :widths: 40 60
 
@@ -184,12 +184,12 @@ two M9 straps of its own net.
    * - pads
      - 20 um across
    * - feed points
-     - 192
+     - 384, 192 for each net
 
 The static IR drop is signed off with the power virus as the workload, at most
 0.5% in a tile and 1.9% at the top per rail. The 2.4% in all is 3% at 1.25
 times the virus power, the limit of the block. IR maps of both rails at both
-levels come with the hand-off. Neither level meets its limit yet.
+levels come with the hand-off. Both levels meet their limits.
 
 .. list-table:: Static IR drop at the virus power, measured
    :header-rows: 1
@@ -200,13 +200,13 @@ levels come with the hand-off. Neither level meets its limit yet.
      - VSS
      - Run
    * - tile ``exu_pipe``
-     - 0.556%
-     - within 0.5%
-     - 13
+     - 0.391%
+     - 0.328%
+     - 23
    * - top ``kudus_exu``
-     - 4.13%
-     - 3.79%
-     - 14
+     - 1.530%
+     - 1.486%
+     - 24
 
 Requirements on the neighbours
 ==============================

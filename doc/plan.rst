@@ -599,7 +599,7 @@ the register file port buffers.
 The width is exactly twice the height for any t, so the strips and not the tile
 set the 2:1 ratio. The area outside the tiles takes the top's 13,000 instances,
 about 1,600 um2 of cells at the tile's mean cell size. The routed top has
-14,281 cells of 1,726 um2 (run 11).
+16,063 cells without taps and fill (layout of run 24; 14,281 in run 11).
 
 The floorplan places the tiles on a 0.432 um grid in x, common to the sites and
 the M3 and M5 tracks, and on a 2.16 um grid in y, common to the rows and the M4
@@ -740,11 +740,13 @@ Scan
 The design is full scan with SDFH flops, which have only a QN output, so the
 data inverts at every flop along a chain. Each tile has 8 chains, of 418 or
 419 flops at depth 19 (run 12). The top has
-16: chain c (0 to 7) runs from ``scan_in[c]`` through the top's own flops and
-then through ``u_pipe0`` to ``u_pipe3`` to ``scan_out[c]``, and chain 8+c runs
-the same way through ``u_pipe4`` to ``u_pipe7``. The top's flops are split
-evenly over the heads of the 16 chains. The RTL ties the tile's ``scan_out`` to
-0, and the chains are stitched by location after a first placement.
+16: chain c (0 to 7) runs from ``scan_in[c]`` through ``u_pipe0`` to
+``u_pipe3`` and then through the top's own flops and a buffer to
+``scan_out[c]``, and chain 8+c runs the same way through ``u_pipe4`` to
+``u_pipe7``. The top's flops are split evenly over the tails of the 16 chains,
+so the tiles' scan inputs stay wired as in the RTL and only the top's scan
+outputs are inserted. The RTL ties the tile's ``scan_out`` to 0, and the chains
+are stitched by location after a first placement.
 
 Every clock gate takes ``scan_en`` as its test enable, so gated flops shift.
 ``scan_en`` is buffered as a tree. No chain ends on the first stage of a
@@ -753,10 +755,13 @@ synchronizer.
 Power grid
 ==========
 
-The tile grid has M1 and M2 rails, M3 and M5 straps, denser over the crossbar
-and ALU, and M6 straps that are the tile's power pins. The top has M7 straps
-over the tiles that land on the tile's M6 straps, an M8 mesh, and M9 straps
-under bumps on a 50 um pitch over the whole block, VDD and VSS alternating.
+The tile grid has M1 and M2 rails, M3 straps at 8.64 um and M5 straps at
+4.32 um pitch, and M6 straps, denser over the crossbar and ALU, that are the
+tile's power pins. In the top's strips and channels the rails are strapped on
+M3 at 3.24 um and M5 at 1.62 um pitch, because the load repeaters at the
+mouths of the channels draw the most current. The top has M7 straps over the
+tiles that land on the tile's M6 straps, an M8 mesh, and M9 straps under bumps
+on a 50 um pitch over the whole block, VDD and VSS alternating.
 
 .. list-table:: Top grid and bumps as routed, measured
    :header-rows: 1
@@ -767,19 +772,20 @@ under bumps on a 50 um pitch over the whole block, VDD and VSS alternating.
      - Run
    * - M7
      - straps 0.544 um wide at 10.8 um pitch, over the tiles' M6 power pins
-     - 11
+     - 20
    * - M8
-     - mesh of 1.6 um straps at 10 um pitch
-     - 11
+     - mesh of 2.0 um straps at 6.25 um pitch
+     - 20
    * - M9
-     - 1.6 um straps, two of the pad's own net under every bump pad
-     - 11
+     - 1.44 um straps at 5 um pitch for each net, four of the pad's own net
+       under every bump pad
+     - 20
    * - bumps
      - 32, 8 by 4 at 50 um, VDD and VSS alternating, 16 of each
-     - 11
+     - 20
    * - feed points
-     - 192, three on each of the two own-net M9 straps under every 20 um pad
-     - 11
+     - 384, three on each of the four own-net M9 straps under every 20 um pad
+     - 20
 
 The first placement of the top (run 3) had 28 bumps and 168 feed points on
 its smaller outline.
@@ -804,11 +810,11 @@ is split as follows.
    * - tile ``exu_pipe``
      - 0.5%
      - its M6 power pins
-     - VDD 0.556% (run 13)
+     - VDD 0.391%, VSS 0.328% (run 23)
    * - top ``kudus_exu``
      - 1.9%
      - bump pads
-     - VDD 4.13%, VSS 3.79% (run 14)
+     - VDD 1.530%, VSS 1.486% (run 24)
    * - total
      - 2.4% (3.0% at 1.25 times)
      -
@@ -825,8 +831,11 @@ Threshold voltages
 At most 32% of the cells of each level may be SLVT. Both timing loops and the
 ``disp_wake`` outputs need at least LVT. SLVT is planned for the crossbar and
 the ALU, about 13% of a tile's cells, which leaves the rest of the share for
-repair. The routed tile has 28.6% SLVT cells (run 12) and the routed top 18.4%
-(run 11).
+repair. Repair after the clock tree reaches for SLVT on every path it touches,
+so after the ECO the tile swaps SLVT cells with at least 50 ps of setup slack
+back to LVT, which has the same footprint, until 30% is reached. The routed
+tile has 30.0% SLVT cells (run 23, 35.3% before the swap) and the routed top
+5.3% (layout of run 24).
 
 Timing budgets
 ==============

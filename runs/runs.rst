@@ -174,3 +174,93 @@ depth 19 and the bench, gate simulation and mutants had passed on it.
      -
      -
      - ``top_signoff.rst``
+   * - 16
+     - tile
+     - sign-off, whole run, M5 at 4.32 um (only a stale pending row fails)
+     - +8.1 (sign-off)
+     -
+     - +3.7 (TT)
+     - 0
+     - 0
+     - 3,505
+     - ``tile_grid_signoff.rst``
+   * - 17
+     - tile
+     - sign-off, whole run, same files
+     - +8.1 (sign-off)
+     -
+     - +3.7 (TT)
+     - 0
+     - 0
+     - 3,505
+     - ``tile_grid_signoff.rst``
+   * - 18
+     - tile
+     - sign-off, whole run, bench with the shadow case, PASS
+     - +8.1 (sign-off)
+     -
+     - +3.7 (TT)
+     - 0
+     - 0
+     - 3,505
+     - ``tile_grid_signoff.rst``
+   * - 19
+     - top
+     - sign-off, power, IR, slack, clocks, equiv, rtl, electrical, levels
+     - +18.0 (sign-off, views)
+     -
+     - +2.8 (shift FF)
+     -
+     -
+     -
+     - ``top_closure.rst``
+   * - 20
+     - top
+     - sign-off, whole run; stopped in the router's rule check after an hour
+     - met (views)
+     -
+     - met
+     -
+     - passed
+     -
+     - ``top_closure.rst``
+   * - 21
+     - tile
+     - sign-off, whole run, bench with the entry case, PASS (SLVT 35.3%)
+     - +8.1 (sign-off)
+     -
+     - +3.7 (TT)
+     - 0
+     - 0
+     - 3,505
+     - ``tile_grid_signoff.rst``
+   * - 22
+     - top
+     - sign-off, whole run, spaced M8 and M9 cuts; stopped for the rebuild on the tile of run 23
+     - met (views)
+     -
+     - met
+     -
+     -
+     -
+     - ``top_closure.rst``
+   * - 23
+     - tile
+     - sign-off, whole run, SLVT swapped back to 30%, PASS
+     - +8.1 (sign-off)
+     -
+     - +3.7 (TT)
+     - 0
+     - 0
+     - 3,505
+     - ``tile_grid_signoff.rst``
+   * - 24
+     - top
+     - sign-off, whole run on the tile of run 23: 28 pass, the router's rule check times out
+     - +31.6 (sign-off, views)
+     -
+     - +6.7 (shift FF)
+     -
+     - passed
+     - 1,845 (16,055 cells)
+     - ``top_closure.rst``
