@@ -113,6 +113,9 @@ EXU_PIPE_VIEW_SOURCE ?= final
 # global route.
 EXU_PIPE_CLOSED_LAYERS := M1 M2 M3
 EXU_PIPE_OPEN_EDGE := 1
+# Each pin's own metal is cleared from the obstructions 0.05 um around the pin: wider than the
+# end-of-line keep-out of a parent wire that ends on the pin, narrower than a wire and its spacing.
+EXU_PIPE_PIN_GAP := 0.05
 EXU_PIPE_CORNERS := SS TT FF
 EXU_PIPE_VIEW_SDC := $(EXU_PIPE_BUILD)/views.sdc
 
@@ -130,7 +133,7 @@ $(EXU_PIPE_BUILD)/views_$(1)/exu_pipe_%.lib: $(2) $(EXU_PIPE_VIEW_SDC) flow/comm
 $(EXU_PIPE_BUILD)/views_$(1)/exu_pipe.exact.lef: $(EXU_PIPE_BUILD)/views_$(1)/exu_pipe_SS.lib
 
 $(EXU_PIPE_BUILD)/views_$(1)/exu_pipe.lef: $(EXU_PIPE_BUILD)/views_$(1)/exu_pipe.exact.lef flow/common/abstract_lef.py flow/exu_pipe.mk
-	python3 flow/common/abstract_lef.py $$< $$@ --closed-layers $(EXU_PIPE_CLOSED_LAYERS) --edge $(EXU_PIPE_OPEN_EDGE)
+	python3 flow/common/abstract_lef.py $$< $$@ --closed-layers $(EXU_PIPE_CLOSED_LAYERS) --edge $(EXU_PIPE_OPEN_EDGE) --pin-gap $(EXU_PIPE_PIN_GAP)
 endef
 $(eval $(call exu_pipe_views,placed,$(EXU_PIPE_BUILD)/3_place.odb,placement,0))
 $(eval $(call exu_pipe_views,final,$(EXU_PIPE_BUILD)/final.odb,extracted,1))
