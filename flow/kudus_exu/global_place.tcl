@@ -70,11 +70,13 @@ foreach tile [$block getInsts] {
 puts "west_strip: [join_cone $west_group $dispatch_nets] switch cells"
 strip_region $block north_strip [list [$tile_box xMin] [$tile_box yMax] [$die xMax] [$die yMax]] {u_load.*}
 
-# load data by column
-# Each load data bit reaches the same pin offset in all eight tiles. Left to the placer, every bit
-# runs along the centre channel, which the result and wake broadcasts already fill. Instead one
-# buffer a column sits in the north strip above the pins, and the bit drops across the north tile
-# on M7 to both tiles of its column. Repair would merge the branches again, so the buffers are
+# load port nets by column
+# Each load data, wake and miss bit reaches the same pin offset in all eight tiles. Left to the
+# placer, every bit runs along the centre channel, which the result and wake broadcasts already
+# fill. Instead one buffer a column sits in the north strip above the pins, and the bit drops
+# across the north tile on M7 to both tiles of its column. The wake and miss bits are on the load
+# wake loop: with one repair buffer for a whole branch, the pin of the last tile saw up to 254 ps
+# of slew (sign-off, func SS). Repair would merge the branches again, so the buffers are
 # held with dont_touch. Nets and buffers take different names, because a SPEF name map that gives
 # one name to both leaves the net without parasitics.
 set north_group [$block findGroup north_strip]
@@ -84,7 +86,7 @@ set load_nets [dict create]
 foreach tile [$block getInsts] {
   if {![[$tile getMaster] isBlock]} continue
   foreach iterm [$tile getITerms] {
-    if {[string match {ld_data\[*} [[$iterm getMTerm] getName]]} {
+    if {[regexp {^ld_(data|wake_tag|wake_valid|miss)\[} [[$iterm getMTerm] getName]]} {
       dict set load_nets [[$iterm getNet] getName] 1
     }
   }
@@ -119,7 +121,7 @@ foreach name [dict keys $load_nets] {
   }
 }
 global_connect
-puts "load data: $fanout_count column buffers on [dict size $load_nets] nets"
+puts "load ports: $fanout_count column buffers on [dict size $load_nets] nets"
 
 # speculative bits
 # Each disp_wake_spec bit is the OR of its tile's wake mask. The gates sit in the centre channel
