@@ -28,6 +28,9 @@ export PNR_REPAIR_HOOK
 pnr_stage = $(PNR_EXE) -exit -no_splash -threads $(FLOW_THREADS) $(abspath $(1)) > $(2) 2>&1 \
   && $(TOOLS_DIR)/hooks/check_stage_log.sh $(2)
 
+# the layout router's command line for a script that a project script starts itself
+pnr_run = $(PNR_EXE) -exit -no_splash -threads $(FLOW_THREADS)
+
 # simulate FILE_LIST,TOP,SEED,LOG
 simulate = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
 
