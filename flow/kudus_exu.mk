@@ -160,8 +160,28 @@ $(KUDUS_EXU_BUILD)/5_5_eco_flat.odb: $(KUDUS_EXU_STAMPS)/eco_flat.sum
 	$(KUDUS_EXU_CORNER_ENV) ECO_CELLS=$(abspath $(KUDUS_EXU_ECO_CELLS)) \
 	  $(call pnr_stage,$(KUDUS_EXU_FLOW)/eco_flat.tcl,$(KUDUS_EXU_BUILD)/logs/5_5_eco_flat.log)
 
+# rule repair: the open router's rule check in parallel jobs, and the nets that it marks routed
+# again, in up to two rounds (flow/common/rule_repair.py says why)
+KUDUS_EXU_RULE_JOBS := 6
+KUDUS_EXU_RULE_THREADS := 2
+KUDUS_EXU_RULE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(KUDUS_EXU_TILE_LEF)
+$(eval $(call stage_stamp,$(KUDUS_EXU_STAMPS)/rules.sum,$(KUDUS_EXU_BUILD)/5_5_eco_flat.odb $(KUDUS_EXU_SDC) \
+  $(KUDUS_EXU_CORNER_TCL) $(KUDUS_EXU_FLOW)/rules.tcl flow/common/rule_check.tcl flow/common/rule_repair.py \
+  $(PNR_TOP_ROUTE_HOOK)))
+$(KUDUS_EXU_BUILD)/5_6_rules.odb: $(KUDUS_EXU_STAMPS)/rules.sum
+	rm -rf $(KUDUS_EXU_BUILD)/rules
+	$(KUDUS_EXU_CORNER_ENV) python3 flow/common/rule_repair.py --in-odb $(KUDUS_EXU_BUILD)/5_5_eco_flat.odb \
+	  --out-base $(KUDUS_EXU_BUILD)/5_6_rules --work $(KUDUS_EXU_BUILD)/rules \
+	  --report $(KUDUS_EXU_BUILD)/reports/5_6_rules.rpt --lefs $(KUDUS_EXU_RULE_LEFS) \
+	  --checker "openroad -exit -no_splash -no_init -threads $(KUDUS_EXU_RULE_THREADS)" \
+	  --check-script flow/common/rule_check.tcl --router "$(pnr_run)" \
+	  --route-script $(KUDUS_EXU_FLOW)/rules.tcl --route-log-check $(TOOLS_DIR)/hooks/check_stage_log.sh \
+	  --jobs $(KUDUS_EXU_RULE_JOBS) --strips 12 --rounds 2 --gcell 2.43 \
+	  > $(KUDUS_EXU_BUILD)/logs/5_6_rules.log 2>&1
+
 # fill, final database, netlist and parasitics
-$(eval $(call stage_stamp,$(KUDUS_EXU_STAMPS)/finish.sum,$(KUDUS_EXU_BUILD)/5_5_eco_flat.odb $(KUDUS_EXU_SDC) \
+$(eval $(call stage_stamp,$(KUDUS_EXU_STAMPS)/finish.sum,$(KUDUS_EXU_BUILD)/5_6_rules.odb $(KUDUS_EXU_SDC) \
   $(KUDUS_EXU_CORNER_TCL) $(KUDUS_EXU_FLOW)/finish.tcl))
 $(KUDUS_EXU_BUILD)/final.odb: $(KUDUS_EXU_STAMPS)/finish.sum
 	$(KUDUS_EXU_CORNER_ENV) $(call pnr_stage,$(KUDUS_EXU_FLOW)/finish.tcl,$(KUDUS_EXU_BUILD)/logs/6_finish.log)
@@ -263,12 +283,13 @@ kudus_exu-cts: $(KUDUS_EXU_BUILD)/4_cts.odb
 kudus_exu-global-route: $(KUDUS_EXU_BUILD)/5_1_global_route.odb
 kudus_exu-route: $(KUDUS_EXU_BUILD)/5_2_route.odb
 kudus_exu-eco: $(KUDUS_EXU_BUILD)/5_5_eco_flat.odb
+kudus_exu-rules: $(KUDUS_EXU_BUILD)/5_6_rules.odb
 kudus_exu-final: $(KUDUS_EXU_BUILD)/final.def $(KUDUS_EXU_BUILD)/final.jpg
 kudus_exu-gds: $(KUDUS_EXU_BUILD)/final.gds
 kudus_exu-flat: $(KUDUS_EXU_FLAT)
 kudus_exu-loops: $(KUDUS_EXU_LOOPS)
 kudus_exu-views: $(KUDUS_EXU_VIEWS)
 
-.PHONY: kudus_exu-synth kudus_exu-eco kudus_exu-floorplan kudus_exu-global-place kudus_exu-place kudus_exu-bumps \
+.PHONY: kudus_exu-synth kudus_exu-eco kudus_exu-rules kudus_exu-floorplan kudus_exu-global-place kudus_exu-place kudus_exu-bumps \
   kudus_exu-cts kudus_exu-global-route kudus_exu-route kudus_exu-final kudus_exu-gds kudus_exu-flat kudus_exu-views \
   kudus_exu-flat-bad kudus_exu-loops
