@@ -233,7 +233,7 @@ exu_pipe-views: $(addprefix $(EXU_PIPE_HANDOFF)/,$(EXU_PIPE_HANDOFF_FILES))
 
 # whole sign-off of the routed tile
 exu_pipe-signoff: $(EXU_PIPE_BUILD)/final.def $(EXU_PIPE_BUILD)/final.gds
-	$(SIGNOFF) run signoff/exu_pipe.toml --out $(SIGNOFF_BUILD)/exu_pipe
+	$(SIGNOFF) run signoff/exu_pipe.toml $(SIGNOFF_RUN_FLAGS) --out $(SIGNOFF_BUILD)/exu_pipe
 
 exu_pipe-ci: exu_pipe-place exu_pipe-equiv exu_pipe-check-floorplan exu_pipe-check-floorplan-bad
 

@@ -1,8 +1,9 @@
 include = ["signoff/kudus_exu.limits.toml", "scripts/kudus_exu.bumps.toml"]
 design = "design.json"
 
-# the router's rule check of the whole top runs past a tool's default time-out
-patience = 4
+# the router's rule check of the whole top runs past a tool's default time-out: its first two
+# strips took 16 and 28 minutes (run 29), most of it over the tiles
+patience = 6
 
 # a trial layout is judged from its own folder with -D top_build=...
 [vars]
