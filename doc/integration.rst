@@ -23,9 +23,12 @@ Hand-off views
    * - LEF
      - Abstract with pins, routing blockages and the power pins. The tile's LEF
        closes M1 to M3 inside a 1 um edge and keeps the exact shapes of M4 to
-       M6, whose gaps and free M6 tracks the top routes through. Each signal
-       pin's own wire is left out of the obstruction for 0.1 um next to the
-       pin.
+       M6, whose gaps and free M6 tracks the top routes through. The pin
+       shapes are not repeated as obstructions, and the tile's own metal of
+       each signal pin is left out of the obstruction for 0.05 um beyond the
+       pin's ends, so that a wire ending on the pin keeps its end-of-line
+       keep-out (0.048 um) clear; no other wire fits in that gap. Metal of the
+       pin's net beside the pin stays in the obstruction.
    * - Liberty
      - Timing models at SS, TT and FF, each written in a session with that
        corner alone.

@@ -384,3 +384,23 @@ depth 19 and the bench, gate simulation and mutants had passed on it.
      -
      - 151.0 mW
      - ``top_rule_check.rst``
+   * - 37
+     - top
+     - GDS with the tile abstract clear of each pin's own metal and load wake and miss bits buffered by column (commits 366ebd8, 272142e); the open router's check of the whole die
+     -
+     -
+     -
+     - 429
+     - 95 markers, 8 at tile pins
+     -
+     - ``top_rule_check.rst``
+   * - 38
+     - top
+     - the same top through the rule repair stage of 17b0731 (round 1: 58 nets routed again); sign-off timing alone
+     - +31.9 (sign-off, views)
+     -
+     - +4.9
+     - 429
+     - 97 markers before, 1 in the 5 of 12 strips checked after
+     -
+     - ``top_rule_check.rst``

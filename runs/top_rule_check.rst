@@ -315,6 +315,75 @@ tile GDS back in place, so that each tile counts with its own run's 14.95 mW::
 ``make ir-total`` on runs 33 and 36 gives 2.271% on both rails at 1.25 times
 the virus power, against 3%.
 
+The pins' own metal and the rule repair (runs 37 and 38)
+--------------------------------------------------------
+
+A check of boxes on the top of run 35 showed where the markers at tile pins
+come from. A top wire on M5 ends at the inner end of ``u_pipe0``'s pin, where
+the tile's own wire of the same net continues as an obstruction of no net;
+the zero-area markers lie on the corners of that line end (420 over the
+inner edge of ``u_pipe0``, 98 over its west edge). The exact abstract also
+holds every pin shape a second time as an obstruction. The abstract now drops
+an obstruction that lies within a pin, and clears 0.05 um of a pin's own
+metal beyond each end of the pin (commit 366ebd8): more than the end-of-line
+keep-out of M4 and M5 (0.048 um) and their end-to-end spacing (0.04 um), and
+less than a wire with its spacing on both sides (0.072 um), so that no other
+net can be routed through the gap, as one was through the 0.1 um cut of
+run 33. Metal of the pin's own net beside the pin stays closed. Read under
+the routes of run 35, which were made on the old abstract, the same boxes
+then held no end-of-line marker but 18 corner markers, where top wires had
+been drawn 0.027 um beyond the pin's end into what had been the obstruction.
+Those routes were not kept: the top was laid out again on the new abstract.
+
+The same layout also gives the load wake, wake valid and miss bits one buffer
+a column in the north strip, as the load data bits already had (commit
+272142e): 888 column buffers on 222 nets.
+
+The open router's checker was then run over the whole die of that top in
+parallel strips (run 37). It found 95 markers: 87 within or between the top's
+own wires (end-of-line keep-out, end-of-line spacing, corner spacing, notch
+and minimum width on M4 to M7) and 8 corner markers at tile pins on M4. They
+name 55 nets, 9 of them new column branches of the load bits.
+
+.. list-table:: Markers of the router's rule check, whole die unless said
+   :header-rows: 1
+
+   * - Top
+     - At tile pins
+     - Within or between the top's wires
+   * - run 29 (first strip only)
+     - 1,697
+     - 36
+   * - run 37, abstract clear of the pins' own metal
+     - 8
+     - 87
+   * - run 38, before rule repair (the same layout, in twelve strips)
+     - 9
+     - 88
+   * - run 38, after its first round (5 of 12 strips checked)
+     - 0
+     - 1
+
+The router's own check passes these markers, and its ``finish_route``
+leaves them. The top's flow therefore has a rule repair stage between the
+flat ECO and fill (commit 17b0731, ``flow/common/rule_repair.py``): the open
+router's checker goes over the die in twelve strips in six jobs, every signal
+net that a marker names loses its wires and is routed again by the router,
+and a second round follows if markers remain. On the top of run 35, routing
+again the six nets marked in three test boxes had cleared every marker
+between top wires there. In run 38 the stage found 97 markers on 58 nets,
+routed those nets again, and its second check found one marker (corner
+spacing on M4 between two nets in the west strip) in the five strips it had
+finished when it was stopped. A whole check takes about a quarter of an hour
+on 15 cores, most of it over the tiles (a 50 by 50 um box inside ``u_pipe1``
+took 410 s on three threads, against 48 s for 1,320 um2 of the north strip).
+
+Sign-off's timing alone on run 38's top after the first round read setup
++38.2 ps between registers (result loop ``u_pipe3`` to ``u_pipe0``, func SS),
++31.9 ps at the output ports (``u_pipe4`` to ``rf_rd_tag[67]``) and hold
++4.9 ps (shift FF, ``ld_data[23]`` to its load register), against +19.7 and
++4.3 ps on run 35's top.
+
 What stays open
 ---------------
 
