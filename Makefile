@@ -16,6 +16,11 @@ include scripts/scan.mk
 function-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_BUILD)/$*.function
 
+# both levels' function checks side by side: each took 7 to 10 minutes alone, most of it in
+# simulation, and they share no file
+functions:
+	$(MAKE) -j2 function-exu_pipe function-kudus_exu
+
 # constraints and taps of each level before routing
 early-exu_pipe: $(EXU_PIPE_BUILD)/placed.def
 	$(SIGNOFF) run signoff/exu_pipe.toml --early $< --out $(SIGNOFF_BUILD)/exu_pipe.early
@@ -112,6 +117,6 @@ views: exu_pipe-views kudus_exu-views
 	$(MAKE) $(HANDOFF_FILES)
 
 # what CI runs on every landing
-test: function-exu_pipe function-kudus_exu xprop xprop-bad exu_pipe-ci early-exu_pipe early-kudus_exu-synth exu_pipe-scan exu_pipe-scan-bad
+test: functions xprop xprop-bad exu_pipe-ci early-exu_pipe early-kudus_exu-synth exu_pipe-scan exu_pipe-scan-bad
 
-.PHONY: test signoff views exu_pipe-power-ratio power-ratio-bad ir-total ir-total-bad xprop xprop-bad early-exu_pipe early-kudus_exu early-kudus_exu-synth
+.PHONY: test functions signoff views exu_pipe-power-ratio power-ratio-bad ir-total ir-total-bad xprop xprop-bad early-exu_pipe early-kudus_exu early-kudus_exu-synth
