@@ -404,3 +404,13 @@ depth 19 and the bench, gate simulation and mutants had passed on it.
      - 97 markers before, 1 in the 5 of 12 strips checked after
      -
      - ``top_rule_check.rst``
+   * - 39
+     - both
+     - make signoff SIGNOFF_RUN_FLAGS=--record in a clean clone of e7dc49e; tile SIGNOFF PASS; the top's steps by hand in the same clone after a stop by mistake; top SIGNOFF FAIL on DRC (and on the stale pending row of the rule check, which passed)
+     - +8.1 (tile), +31.9 (top, sign-off)
+     -
+     - +3.7 (tile), +4.9 (top, shift FF)
+     -
+     - router's rule check: no violation; DRC: 50 VIA4 spacing faults in 152 of 760 windows (top)
+     - 3,505 (tile), 1,959 (top, 16,593 cells)
+     - ``top_rule_check.rst``

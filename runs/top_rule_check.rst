@@ -384,15 +384,68 @@ Sign-off's timing alone on run 38's top after the first round read setup
 +4.9 ps (shift FF, ``ld_data[23]`` to its load register), against +19.7 and
 +4.3 ps on run 35's top.
 
+Closing run (run 39)
+--------------------
+
+``make signoff SIGNOFF_RUN_FLAGS=--record`` was started in a clean clone of
+commit e7dc49e, with ``build/`` empty. The tile went from RTL to GDS and its
+whole run ended in ``SIGNOFF PASS`` (26 checks passed), with the figures of
+runs 23 and 33 (``excerpts/exu_pipe_signoff.txt``). While the top's rule
+repair stage ran, a command meant to stop the same stage in the working
+checkout also stopped this clone's, since both were started with the same
+relative paths; make signoff then went on into the top's whole run without a
+layout, and was stopped. The remaining steps of make signoff's recipe were
+then run by hand in the same clone, with the same commands: ``make
+kudus_exu-gds kudus_exu-views`` (the rule repair stage again from its start),
+the top's whole run with ``--record``, and the project's checks. This is
+therefore not one uninterrupted make signoff.
+
+The rule repair stage found 97 markers in its first check, routed 58 nets
+again, found 6 in its second check and routed 9 nets again (48 minutes; the
+strips are uneven, and the slowest job took twice the others). The top's
+whole run then found:
+
+::
+
+    FAIL  drc      rule/V4.S.1-2-3: 50 of 'Min. spacing between V4 : 33nm' at
+                   (23.48, 87.25), (26.27, 87.30), (25.69, 99.49) and 47 more
+                   (the deck ran on 152 of the die's 760 windows)
+    FAIL  routing  pending/rules: nothing fails under the pending row
+                   kudus_exu:routing:rules: remove the row
+    PASS  routing  rules: 0 violations; opens, shorts, inside, layers
+    PASS  slack    setup +38.2 ps between registers (u_pipe3 to u_pipe0),
+                   +31.9 ps at the ports (u_pipe4 to rf_rd_tag[67]),
+                   hold +4.9 ps (shift FF)
+    PASS  power    151.9 mW;  PASS ir  VDD 1.416 %, VSS 1.502 %
+    PASS  lvs, equiv, clocks, levels, goals and 19 more
+
+The router's rule check of the top ran to its end for the first time
+(its verdict came 1 hour 49 minutes into the run, at patience 6) and found no violation; the pending row
+was removed. The whole run's verdict lines are in
+``excerpts/kudus_exu_signoff.txt``.
+
+The V4 markers lie at the inner ends of tile pins, in the 0.05 um of each
+pin's own metal that the abstract of commit 366ebd8 leaves open. At one of
+them the top's net comes down on M6 beside the pin, drops to M5 and puts a
+VIA45 at 0.05 um below the pin's end, where the tile's own wire has its via:
+the abstract has no cut shapes, and with the pin's own metal cleared nothing
+kept the top's cut away from the tile's. The cut-back of run 33 failed the
+same way (a short through the gap). The next abstract keeps the pin's own
+metal closed and narrows it by a nanometre on each side within the keep-out
+distance, so that a line end's corner zones stay clear while no via or wire
+fits; or it adds the tile's cuts next to its pins.
+
+Sign-off's rule check ran the checker twice over each strip, on tiles of 17
+and 21.3 um, and its help says that the false markers at the checker's tile
+edges are left out. The raw reports of the two passes over the first strip
+(x below 151 um) held 39 and 55 markers with none in common, and the check
+reported no violation. The project's rule repair checks once, on one
+grid, so most of the markers that it routed again were of that kind; it
+should check twice as well and keep what both find.
+
 What stays open
 ---------------
 
-The router's rule check of the top has not been run to its end on the layout
-of commit 4b35beb. On that layout it finds two kinds of markers: end-of-line
-keep-out where top wires end on tile pins, against the tile's own pin wires,
-which stand in the abstract as obstructions of no net; and markers between the
-top's own wires (end-of-line keep-out, minimum width, corner spacing on M2 to
-M6), which the layout router's own check passes. Its first two strips took 16
-and 28 minutes. The three changes to the abstract tried here either moved the
-top's routes enough to lose setup (pin wires joined to the pins, runs 30 and
-31) or hid metal from the router (pin wires cut back, run 33's short).
+The top's DRC, in ``signoff/pending``: the VIA4 spacing faults above. The
+router's rule check, timing, LVS, power and IR drop pass on the top of
+run 39.
