@@ -424,6 +424,15 @@ The router's rule check of the top ran to its end for the first time
 was removed. The whole run's verdict lines are in
 ``excerpts/kudus_exu_signoff.txt``.
 
+The project's checks of make signoff's recipe then ran in the same clone and
+passed: flat timing on sign-off's parasitics of both levels (func SS +43.1 ps
+between registers and +24.4 ps on all paths; hold +7.1 ps at FF; shift passes
+at SS and FF), the loop path reports, the scan flush (8 chains, 3,349 flops
+in the tile; 16 chains, 27,696 flops through tiles and top), the clock tree
+and cell mix checks, the power ratio (14.953 against 10.534 mW, 1.419) and the
+IR sum at 1.25 times the virus (VDD 0.391 + 1.416 = 2.258%, VSS 0.328 + 1.502 =
+2.287%, against 3%), each with its failing case failing.
+
 The V4 markers lie at the inner ends of tile pins, in the 0.05 um of each
 pin's own metal that the abstract of commit 366ebd8 leaves open. At one of
 them the top's net comes down on M6 beside the pin, drops to M5 and puts a
