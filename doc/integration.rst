@@ -28,7 +28,10 @@ Hand-off views
        each signal pin is left out of the obstruction for 0.05 um beyond the
        pin's ends, so that a wire ending on the pin keeps its end-of-line
        keep-out (0.048 um) clear; no other wire fits in that gap. Metal of the
-       pin's net beside the pin stays in the obstruction.
+       pin's net beside the pin stays in the obstruction. The tile's own via
+       cuts within 0.1 um of a signal pin are obstructions on their cut layers
+       (V2 to V5), so that the top's vias on a pin or in its gap keep the cut
+       spacing from them. The LEF from the placed tile has no such cuts.
    * - Liberty
      - Timing models at SS, TT and FF, each written in a session with that
        corner alone.

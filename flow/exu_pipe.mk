@@ -116,13 +116,17 @@ EXU_PIPE_OPEN_EDGE := 1
 # Each pin's own metal is cleared from the obstructions 0.05 um around the pin: wider than the
 # end-of-line keep-out of a parent wire that ends on the pin, narrower than a wire and its spacing.
 EXU_PIPE_PIN_GAP := 0.05
+# The routed tile's own cuts within 0.1 um of a signal pin become cut obstructions, so that the
+# top's vias on a pin or in its gap keep the cut spacing (0.034 um) from them: the pin gap and a
+# cut spacing, with margin.
+EXU_PIPE_CUT_REACH := 0.1
 EXU_PIPE_CORNERS := SS TT FF
 EXU_PIPE_VIEW_SDC := $(EXU_PIPE_BUILD)/views.sdc
 
 $(EXU_PIPE_VIEW_SDC): $(EXU_PIPE_SDC)
 	grep -v '^set_driving_cell' $< > $@
 
-# exu_pipe_views SOURCE,DATABASE,PARASITICS,TREE
+# exu_pipe_views SOURCE,DATABASE,PARASITICS,TREE,ROUTED_DEF
 define exu_pipe_views
 $(EXU_PIPE_BUILD)/views_$(1)/exu_pipe_%.lib: $(2) $(EXU_PIPE_VIEW_SDC) flow/common/corner.tcl flow/common/views.tcl
 	mkdir -p $$(@D) $(EXU_PIPE_BUILD)/logs
@@ -132,11 +136,13 @@ $(EXU_PIPE_BUILD)/views_$(1)/exu_pipe_%.lib: $(2) $(EXU_PIPE_VIEW_SDC) flow/comm
 
 $(EXU_PIPE_BUILD)/views_$(1)/exu_pipe.exact.lef: $(EXU_PIPE_BUILD)/views_$(1)/exu_pipe_SS.lib
 
-$(EXU_PIPE_BUILD)/views_$(1)/exu_pipe.lef: $(EXU_PIPE_BUILD)/views_$(1)/exu_pipe.exact.lef flow/common/abstract_lef.py flow/exu_pipe.mk
-	python3 flow/common/abstract_lef.py $$< $$@ --closed-layers $(EXU_PIPE_CLOSED_LAYERS) --edge $(EXU_PIPE_OPEN_EDGE) --pin-gap $(EXU_PIPE_PIN_GAP)
+$(EXU_PIPE_BUILD)/views_$(1)/exu_pipe.lef: $(EXU_PIPE_BUILD)/views_$(1)/exu_pipe.exact.lef $(5) flow/common/abstract_lef.py flow/exu_pipe.mk
+	python3 flow/common/abstract_lef.py $$< $$@ --closed-layers $(EXU_PIPE_CLOSED_LAYERS) --edge $(EXU_PIPE_OPEN_EDGE) --pin-gap $(EXU_PIPE_PIN_GAP) \
+	  $(if $(5),--routed-def $(5) --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --cut-reach $(EXU_PIPE_CUT_REACH))
 endef
-$(eval $(call exu_pipe_views,placed,$(EXU_PIPE_BUILD)/3_place.odb,placement,0))
-$(eval $(call exu_pipe_views,final,$(EXU_PIPE_BUILD)/final.odb,extracted,1))
+# The placed tile has no wires, so its abstract holds no cuts.
+$(eval $(call exu_pipe_views,placed,$(EXU_PIPE_BUILD)/3_place.odb,placement,0,))
+$(eval $(call exu_pipe_views,final,$(EXU_PIPE_BUILD)/final.odb,extracted,1,$(EXU_PIPE_BUILD)/final.def))
 
 EXU_PIPE_VIEWS := exu_pipe.lef $(foreach corner,$(EXU_PIPE_CORNERS),exu_pipe_$(corner).lib)
 $(addprefix $(EXU_PIPE_BUILD)/,$(EXU_PIPE_VIEWS)): $(EXU_PIPE_BUILD)/%: $(EXU_PIPE_BUILD)/views_$(EXU_PIPE_VIEW_SOURCE)/%

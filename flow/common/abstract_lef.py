@@ -11,7 +11,13 @@ its end-of-line keep-out, and the router's rule check marks it, although in the 
 same net. So an obstruction that lies within a pin is dropped, and one that touches a pin loses
 what lies within the pin gap of the pin's ends. The gap clears the keep-out and the end-to-end spacing of a
 line end (0.048 and 0.04 um on M4 and M5) and is narrower than a wire with its spacing on both
-sides (0.072 um), so that no other net can be routed through it."""
+sides (0.072 um), so that no other net can be routed through it.
+
+The exact abstract holds no via cuts. Where the block's own via sits at a pin's end, the parent's
+router may then put its via on the same pin or in the gap closer than the cut spacing (VIA4 cuts
+0.024 um apart at the tile pins of run 39). So, given the routed DEF, every cut of the block that
+lies within the cut reach of a signal pin becomes an obstruction on its cut layer, and the parent's
+router keeps its own cuts at their spacing from it."""
 import argparse
 import re
 import sys
@@ -25,7 +31,13 @@ def main():
     parser.add_argument("--edge", type=float, required=True, help="microns of exact shapes along the boundary")
     parser.add_argument("--pin-gap", type=float, required=True,
                         help="microns of a pin's own obstruction that are cleared around the pin")
+    parser.add_argument("--routed-def", help="the block's routed DEF, whose cuts near pins become obstructions")
+    parser.add_argument("--tech-lef", help="the technology LEF that defines the DEF's fixed vias")
+    parser.add_argument("--cut-reach", type=float, default=0.1,
+                        help="microns around a signal pin within which the block's cuts are kept")
     args = parser.parse_args()
+    if bool(args.routed_def) != bool(args.tech_lef):
+        parser.error("--routed-def and --tech-lef go together")
 
     try:
         with open(args.exact) as handle:
@@ -82,6 +94,22 @@ def main():
             pieces = [part for piece in pieces for part in subtract(piece, gap)]
         clipped += 1
         blocks[layer].extend("      RECT  {:g} {:g} {:g} {:g} ;".format(*piece) for piece in pieces)
+    cut_count = 0
+    if args.routed_def:
+        try:
+            cuts = pin_cuts(args.routed_def, args.tech_lef, pins, args.cut_reach)
+        except (OSError, ValueError) as error:
+            print(f"abstract_lef: {error}", file=sys.stderr)
+            return 1
+        if not cuts:
+            print(f"abstract_lef: {args.routed_def}: no cut within {args.cut_reach:g} um of a pin", file=sys.stderr)
+            return 1
+        for name in sorted(cuts):
+            if name not in blocks:
+                blocks[name] = []
+                order.append(name)
+            blocks[name].extend("      RECT  {:g} {:g} {:g} {:g} ;".format(*box) for box in sorted(cuts[name]))
+            cut_count += len(cuts[name])
     missing = [name for name in args.closed_layers if name not in blocks]
     if missing:
         print(f"abstract_lef: no obstruction on {', '.join(missing)}", file=sys.stderr)
@@ -100,7 +128,7 @@ def main():
         handle.write(text[:start + 1] + "\n".join(lines) + text[end:])
     print(f"abstract_lef: {count} obstruction shapes, {', '.join(args.closed_layers)} closed "
           f"{args.edge:g} um inside the edge; {dropped} within pins dropped, {clipped} touching pins "
-          f"cleared {args.pin_gap:g} um around them")
+          f"cleared {args.pin_gap:g} um around them; {cut_count} cuts within {args.cut_reach:g} um of pins")
     return 0
 
 
@@ -120,6 +148,111 @@ def read_pins(text):
             if rect and layer is not None:
                 pins.setdefault(layer, []).append(tuple(map(float, rect.groups())))
     return pins
+
+
+def via_cuts(tech_lef, def_text, dbu):
+    """Cut rectangles of each via the DEF may name, in microns about the via's origin."""
+    vias = {}
+    with open(tech_lef) as handle:
+        lef = handle.read()
+    cut_layers = set(re.findall(r"^LAYER\s+(\S+)\s*$\s*TYPE\s+CUT\s*;", lef, re.M))
+    for match in re.finditer(r"^VIA\s+(\S+)[^\n]*$(.*?)^END\s+\1\s*$", lef, re.M | re.S):
+        layer, cuts = None, []
+        for line in match.group(2).splitlines():
+            name = re.match(r"\s*LAYER\s+(\S+)\s*;", line)
+            if name:
+                layer = name.group(1)
+            rect = re.match(r"\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", line)
+            if rect and layer in cut_layers:
+                cuts.append((layer, tuple(map(float, rect.groups()))))
+        vias[match.group(1)] = cuts
+    section = re.search(r"^VIAS\s+\d+\s*;(.*?)^END VIAS", def_text, re.M | re.S)
+    for statement in (section.group(1).split(";") if section else []):
+        name = re.match(r"\s*-\s+(\S+)", statement)
+        if not name:
+            continue
+        cuts = []
+        for layer, *box in re.findall(r"\+\s*RECT\s+(\S+)\s+\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)", statement):
+            if layer in cut_layers:
+                cuts.append((layer, tuple(int(v) / dbu for v in box)))
+        rule = re.search(r"\+\s*CUTSIZE\s+(\d+)\s+(\d+).*?\+\s*LAYERS\s+\S+\s+(\S+)\s+\S+.*?"
+                         r"\+\s*CUTSPACING\s+(\d+)\s+(\d+)", statement, re.S)
+        if rule:
+            if re.search(r"\+\s*(ORIGIN|OFFSET|PATTERN)", statement):
+                raise ValueError(f"via {name.group(1)}: ORIGIN, OFFSET and PATTERN are not read")
+            width, height, layer, space_x, space_y = rule.groups()
+            width, height, space_x, space_y = (int(v) / dbu for v in (width, height, space_x, space_y))
+            rowcol = re.search(r"\+\s*ROWCOL\s+(\d+)\s+(\d+)", statement)
+            rows, cols = map(int, rowcol.groups()) if rowcol else (1, 1)
+            left = -(cols * width + (cols - 1) * space_x) / 2
+            bottom = -(rows * height + (rows - 1) * space_y) / 2
+            for row in range(rows):
+                for col in range(cols):
+                    x = left + col * (width + space_x)
+                    y = bottom + row * (height + space_y)
+                    cuts.append((layer, (x, y, x + width, y + height)))
+        if not cuts:
+            raise ValueError(f"via {name.group(1)}: no cut read")
+        vias[name.group(1)] = cuts
+    return vias
+
+
+def pin_cuts(routed_def, tech_lef, pins, reach):
+    """The block's cuts, by cut layer, that lie within reach of a signal pin of any layer."""
+    with open(routed_def) as handle:
+        text = handle.read()
+    units = re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
+    if not units:
+        raise ValueError(f"{routed_def}: no UNITS")
+    dbu = int(units.group(1))
+    vias = via_cuts(tech_lef, text, dbu)
+    zones = [(x1 - reach, y1 - reach, x2 + reach, y2 + reach)
+             for shapes in pins.values() for x1, y1, x2, y2 in shapes]
+    # zones by 1 um bins, since the routed DEF holds hundreds of thousands of vias
+    bins = {}
+    for zone in zones:
+        for bx in range(int(zone[0] // 1), int(zone[2] // 1) + 1):
+            for by in range(int(zone[1] // 1), int(zone[3] // 1) + 1):
+                bins.setdefault((bx, by), []).append(zone)
+    cuts = {}
+    for section in ("NETS", "SPECIALNETS"):
+        body = re.search(rf"^{section}\s+\d+\s*;(.*?)^END {section}", text, re.M | re.S)
+        if not body:
+            raise ValueError(f"{routed_def}: no {section} section")
+        tokens = re.findall(r"\(|\)|[^\s()]+", body.group(1))
+        x = y = None
+        index = 0
+        while index < len(tokens):
+            token = tokens[index]
+            if token in ("ROUTED", "FIXED", "COVER", "NEW", "-"):
+                # a layer or a net's name follows
+                x = y = None
+                index += 2
+                continue
+            if token == "(":
+                close = tokens.index(")", index)
+                values = tokens[index + 1:close]
+                if len(values) >= 2 and all(re.fullmatch(r"-?\d+|\*", value) for value in values[:2]):
+                    x = x if values[0] == "*" else int(values[0])
+                    y = y if values[1] == "*" else int(values[1])
+                index = close + 1
+                continue
+            if token in ("RECT", "VIRTUAL"):
+                # a patch or a jog that DEF gives relative to the last point: no via there
+                index += 1
+                while index < len(tokens) and tokens[index] == "(":
+                    index = tokens.index(")", index) + 1
+                continue
+            if token in vias and x is not None:
+                if index + 1 < len(tokens) and tokens[index + 1] == "DO":
+                    raise ValueError(f"{routed_def}: via arrays (DO ... BY) are not read")
+                for layer, (a, b, c, d) in vias[token]:
+                    box = (round(x / dbu + a, 4), round(y / dbu + b, 4), round(x / dbu + c, 4), round(y / dbu + d, 4))
+                    near = bins.get((int(box[0] // 1), int(box[1] // 1)), []) + bins.get((int(box[2] // 1), int(box[3] // 1)), [])
+                    if any(touches(box, zone) for zone in near):
+                        cuts.setdefault(layer, set()).add(box)
+            index += 1
+    return cuts
 
 
 def touches(a, b):
