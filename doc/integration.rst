@@ -27,11 +27,15 @@ Hand-off views
        shapes are not repeated as obstructions, and the tile's own metal of
        each signal pin is left out of the obstruction for 0.05 um beyond the
        pin's ends, so that a wire ending on the pin keeps its end-of-line
-       keep-out (0.048 um) clear; no other wire fits in that gap. Metal of the
-       pin's net beside the pin stays in the obstruction. The tile's own via
-       cuts within 0.1 um of a signal pin are obstructions on their cut layers
-       (V2 to V5), so that the top's vias on a pin or in its gap keep the cut
-       spacing from them. The LEF from the placed tile has no such cuts.
+       keep-out (0.048 um) clear; no other wire fits in that gap where the
+       tile's wire goes on in line beyond it. Where that wire turns off right
+       behind the pin, its metal in the gap is part of the pin (195 pins), so
+       that no wire of another net comes near it from the free track behind.
+       Metal of the pin's net beside the pin stays in the obstruction. The
+       tile's own via cuts within 0.1 um of a signal pin are obstructions on
+       their cut layers (V2 to V5), so that the top's vias on a pin or in its
+       gap keep the cut spacing from them. The LEF from the placed tile has no
+       such cuts.
    * - Liberty
      - Timing models at SS, TT and FF, each written in a session with that
        corner alone.

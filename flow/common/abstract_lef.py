@@ -9,9 +9,13 @@ The exact abstract also holds each pin's own metal as an obstruction of no net: 
 and the block's wire that leaves it. A parent wire that ends on the pin then has that metal inside
 its end-of-line keep-out, and the router's rule check marks it, although in the layout it is the
 same net. So an obstruction that lies within a pin is dropped, and one that touches a pin loses
-what lies within the pin gap of the pin's ends. The gap clears the keep-out and the end-to-end spacing of a
-line end (0.048 and 0.04 um on M4 and M5) and is narrower than a wire with its spacing on both
-sides (0.072 um), so that no other net can be routed through it.
+what lies within the pin gap of the pin's ends. The gap clears the keep-out and the end-to-end
+spacing of a line end (0.048 and 0.04 um on M4 and M5) and is narrower than a wire with its spacing
+on both sides (0.072 um), so that no other net fits into it where the block's wire goes on in line
+beyond it. Where that wire turns off right behind the pin (to a via or a jog), the track beyond the
+gap is free, and a parent wire of another net could end in the gap on the pin's own metal (two
+shorts in the top's LVS of run 40, through a via's enclosure 4 nm into it). There the metal in the
+gap becomes part of the pin, so that the parent's router sees it as the pin's net.
 
 The exact abstract holds no via cuts. Where the block's own via sits at a pin's end, the parent's
 router may then put its via on the same pin or in the gap closer than the cut spacing (VIA4 cuts
@@ -30,7 +34,7 @@ def main():
     parser.add_argument("--closed-layers", nargs="+", required=True)
     parser.add_argument("--edge", type=float, required=True, help="microns of exact shapes along the boundary")
     parser.add_argument("--pin-gap", type=float, required=True,
-                        help="microns of a pin's own obstruction that are cleared around the pin")
+                        help="microns of a pin's own obstruction that are cleared beyond its ends")
     parser.add_argument("--routed-def", help="the block's routed DEF, whose cuts near pins become obstructions")
     parser.add_argument("--tech-lef", help="the technology LEF that defines the DEF's fixed vias")
     parser.add_argument("--cut-reach", type=float, default=0.1,
@@ -52,11 +56,13 @@ def main():
         return 1
     width, height = float(size.group(1)), float(size.group(2))
     inner = (args.edge, args.edge, width - args.edge, height - args.edge)
-    pins = read_pins(text[:start])
+    pins, owners = read_pins(text[:start])
     if not pins:
         print(f"abstract_lef: {args.exact}: no pin shapes", file=sys.stderr)
         return 1
     dropped = clipped = 0
+    candidates = []  # (layer, pin, gap, the pin's own metal in the gap)
+    kept = {}  # obstruction rectangles by layer, as written
 
     blocks = {}
     order = []
@@ -80,6 +86,7 @@ def main():
         touching = [pin for pin in pins.get(layer, []) if touches(box, pin)]
         if not touching:
             blocks[layer].append(line)
+            kept.setdefault(layer, []).append(box)
             continue
         if any(inside(box, pin) for pin in touching):
             dropped += 1
@@ -92,8 +99,13 @@ def main():
             else:
                 gap = (pin[0], pin[1] - args.pin_gap, pin[2], pin[3] + args.pin_gap)
             pieces = [part for piece in pieces for part in subtract(piece, gap)]
+            own = intersect(box, gap)
+            if own:
+                candidates.append((layer, pin, gap, [part for part in subtract(own, pin)
+                                                     if part[0] < part[2] and part[1] < part[3]]))
         clipped += 1
         blocks[layer].extend("      RECT  {:g} {:g} {:g} {:g} ;".format(*piece) for piece in pieces)
+        kept.setdefault(layer, []).extend(pieces)
     cut_count = 0
     if args.routed_def:
         try:
@@ -124,17 +136,39 @@ def main():
             count += 1
         lines.extend(blocks[name])
         count += len(blocks[name])
+    # The metal in a gap joins its pin where no obstruction goes on in line beyond the gap.
+    extra = {}
+    for layer, pin, gap, own in candidates:
+        if pin[2] - pin[0] >= pin[3] - pin[1]:
+            beyond = [(gap[0] - 0.001, pin[1], gap[0], pin[3]), (gap[2], pin[1], gap[2] + 0.001, pin[3])]
+        else:
+            beyond = [(pin[0], gap[1] - 0.001, pin[2], gap[1]), (pin[0], gap[3], pin[2], gap[3] + 0.001)]
+        if own and not any(intersect(strip, rect) for strip in beyond for rect in kept.get(layer, [])):
+            extra.setdefault(owners[(layer, pin)], []).extend((layer, part) for part in own)
+    head = text[:start + 1]
+    added = 0
+    for name, shapes in extra.items():
+        section = re.search(rf"^\s*PIN\s+{re.escape(name)}\s*$.*?^(\s*)END\s*$", head, re.M | re.S)
+        if not section:
+            print(f"abstract_lef: no port of pin {name} to extend", file=sys.stderr)
+            return 1
+        rects = "".join(f"      LAYER {layer} ;\n        RECT  {box[0]:g} {box[1]:g} {box[2]:g} {box[3]:g} ;\n"
+                        for layer, box in sorted(set(shapes)))
+        head = head[:section.start(1)] + rects + head[section.start(1):]
+        added += len(set(shapes))
     with open(args.output, "w") as handle:
-        handle.write(text[:start + 1] + "\n".join(lines) + text[end:])
+        handle.write(head + "\n".join(lines) + text[end:])
     print(f"abstract_lef: {count} obstruction shapes, {', '.join(args.closed_layers)} closed "
           f"{args.edge:g} um inside the edge; {dropped} within pins dropped, {clipped} touching pins "
-          f"cleared {args.pin_gap:g} um around them; {cut_count} cuts within {args.cut_reach:g} um of pins")
+          f"cleared {args.pin_gap:g} um around them, {added} shapes of own metal in a gap added to "
+          f"{len(extra)} pins; {cut_count} cuts within {args.cut_reach:g} um of pins")
     return 0
 
 
 def read_pins(text):
-    """Signal pin shapes by layer, from the PIN sections ahead of OBS."""
+    """Signal pin shapes by layer, from the PIN sections ahead of OBS, and each shape's pin name."""
     pins = {}
+    owners = {}
     for section in re.finditer(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
         if re.search(r"^\s*USE\s+(POWER|GROUND)\s*;", section.group(2), re.M):
             continue
@@ -146,8 +180,10 @@ def read_pins(text):
                 continue
             rect = re.match(r"\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", line)
             if rect and layer is not None:
-                pins.setdefault(layer, []).append(tuple(map(float, rect.groups())))
-    return pins
+                box = tuple(map(float, rect.groups()))
+                pins.setdefault(layer, []).append(box)
+                owners[(layer, box)] = section.group(1)
+    return pins, owners
 
 
 def via_cuts(tech_lef, def_text, dbu):
@@ -257,6 +293,12 @@ def pin_cuts(routed_def, tech_lef, pins, reach):
 
 def touches(a, b):
     return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
+
+
+def intersect(a, b):
+    """The common part of rectangles a and b, or None where they share no area."""
+    box = (max(a[0], b[0]), max(a[1], b[1]), min(a[2], b[2]), min(a[3], b[3]))
+    return box if box[0] < box[2] and box[1] < box[3] else None
 
 
 def inside(a, b):
