@@ -414,3 +414,13 @@ depth 19 and the bench, gate simulation and mutants had passed on it.
      - router's rule check: no violation; DRC: 50 VIA4 spacing faults in 152 of 760 windows (top)
      - 3,505 (tile), 1,959 (top, 16,593 cells)
      - ``top_rule_check.rst``
+   * - 40
+     - both
+     - make signoff SIGNOFF_RUN_FLAGS=--record in a clean clone of df2826b (tile abstract with the tile's cuts near pins); tile SIGNOFF PASS and --release PASS; top rule repair 128 then 25 markers; top's whole run stopped after LVS failed on 2 shorts at tile pins
+     - +8.1 (tile)
+     -
+     - +3.7 (tile)
+     -
+     - no V4 spacing marker in the 113 DRC windows finished; LVS: 2 shorts (top)
+     - 3,505 (tile)
+     - ``top_rule_check.rst``

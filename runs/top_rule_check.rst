@@ -452,9 +452,85 @@ reported no violation. The project's rule repair checks once, on one
 grid, so most of the markers that it routed again were of that kind; it
 should check twice as well and keep what both find.
 
+The tile's cuts in its abstract (commit df2826b)
+------------------------------------------------
+
+The exact abstract holds the tile's metal but none of its via cuts. At the
+inner end of a tile pin the tile's own wire has its via (for
+``wake_in_valid[0]``, a VIA45 at 0.012 um inside the pin's end), and on
+run 39's top the top's router had put its own VIA45 0.024 um from it, on the
+pin or in the 0.05 um gap, below the cut spacing of 0.033 um that the deck
+checks (0.034 um in the LEF). The abstract now reads the routed tile's DEF
+and keeps every cut of the tile that lies within 0.1 um of a signal pin as
+an obstruction on its cut layer: 885 cuts (165 on V2, 388 on V3, 314 on V4,
+18 on V5). The pin gap stays as it was. The abstract of the placed tile,
+which has no wires, holds no cuts.
+
+With the new abstract, the open router's checker over the tiles' inner
+edges (72 boxes of 9 by 1 um along the edges that hold the M3 and M5 pins)
+found 881 markers on run 39's top, all cut spacing: 473 on V4 and 408 on
+V3, 457 of them naming the tile and 424 naming two top nets, all within the
+boxes along the pin edges, where run 39's own rule repair check, on the
+abstract without cuts, had found no cut marker. So the checker, and with it the router, now sees the
+fault that sign-off's deck found. On the top laid out again on the new
+abstract (the working checkout, at the same thread count as the closing run,
+whose database after the flat ECO came out identical to the closing run's),
+the same boxes held one marker, a minimum width on M6, and no cut spacing.
+
+The layout router's own report after detailed routing now lists 82 to 83
+cut shorts between top nets and the tiles (49 on V3, 34 on V4, besides the
+75 spacing markers on the M9 straps that every earlier top also left). Each
+was read against the tile's pins: in all 83 the top's via lies exactly on
+the tile's own cut at the end of a pin of the same net (V3 cuts of 0.018 by
+0.024 um, V4 of 0.024 by 0.024 um, in full), so in the GDS the two are one
+cut. The open router's checker, which sign-off's rule check runs, does not
+mark them.
+
+Run 40
+~~~~~~
+
+``make signoff SIGNOFF_RUN_FLAGS=--record`` was started in a clean clone of
+commit df2826b, with ``build/`` empty. The tile went from RTL to ``SIGNOFF
+PASS`` (26 checks) with run 39's figures, which it recorded again unchanged.
+``signoff run signoff/exu_pipe.toml --release`` then ran in the same clone
+(its own ``--out``) while the top was laid out, and gave ``SIGNOFF PASS``
+with 27 checks, the record among them
+(``excerpts/exu_pipe_release.txt``).
+
+The top's rule repair stage found 128 markers on 65 nets, then 25 markers on
+17 nets, none of them cut spacing (81 minutes, with the tile's release run
+beside it). The top's whole run then failed LVS:
+
+::
+
+    FAIL  lvs          6 of 7 items passed, 1125 s
+            fail shorts: 2 shorts: net11065 to net20820, _01407_ to net10018
+
+Timing, power, IR drop, the bench, gate simulation and the rest that had
+finished passed (``excerpts/kudus_exu_run40_partial.txt``). The run was
+stopped there, about an hour in, since the layout had to change. The deck's
+raw reports of the 113 windows (of the 152 sampled) that had finished by then
+held no V4.S.1-2-3 marker, against 56 in the 152 windows of run 39; this is
+no verdict, since the check did not end.
+
+Both shorts have the same cause. ``net11065`` (``u_pipe0``'s
+``wake_in_mask[48]``) comes up M3 on the track of ``u_pipe0``'s
+``res_in_data[428]`` pin and ends in a VIA34 at 0.052 um below the pin's
+inner end; the via's M3 enclosure reaches 87.245 um, and the tile's own metal
+of ``res_in_data[428]`` (the M3 of its VIA23, where the tile's wire turns to
+M2 right behind the pin) starts at 87.241 um. That metal lies in the 0.05 um
+gap that commit 366ebd8 cleared from the abstract, and behind it the track is
+free, so the top's router saw nothing there. ``_01407_`` does the same at
+``u_pipe2``'s ``res_in_data[13]``. Where the tile's wire goes on in line
+behind the gap, the obstruction beyond it keeps other nets out, and the gap
+is too narrow for a wire with its spacing. The abstract now makes the metal
+in the gap part of the pin where no obstruction goes on in line beyond it
+(commit cd351aa: 195 pins), so the top's router keeps other nets at their
+spacing from it, and leaves the other 753 gaps as they were.
+
 What stays open
 ---------------
 
-The top's DRC, in ``signoff/pending``: the VIA4 spacing faults above. The
-router's rule check, timing, LVS, power and IR drop pass on the top of
-run 39.
+The top laid out on the abstract of commit cd351aa has not been judged yet,
+so the top is not signed off: run 40 failed LVS on the two shorts above, and
+its DRC check did not end. ``signoff/pending`` holds no row.
