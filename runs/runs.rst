@@ -424,3 +424,13 @@ depth 19 and the bench, gate simulation and mutants had passed on it.
      - no V4 spacing marker in the 113 DRC windows finished; LVS: 2 shorts (top)
      - 3,505 (tile)
      - ``top_rule_check.rst``
+   * - 41
+     - both
+     - make signoff SIGNOFF_RUN_FLAGS=--record in a clean clone of cd351aa, without a stop; tile SIGNOFF PASS and --release PASS; top rule repair 130 then 57 markers; top's whole run fails electrical (slew at the clock mux's select input)
+     - +8.1 (tile)
+     -
+     - +3.7 (tile); +7.1 (top, flat, FF)
+     -
+     - top LVS passes
+     - 3,505 (tile)
+     - ``top_rule_check.rst``

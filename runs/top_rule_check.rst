@@ -528,9 +528,108 @@ in the gap part of the pin where no obstruction goes on in line beyond it
 (commit cd351aa: 195 pins), so the top's router keeps other nets at their
 spacing from it, and leaves the other 753 gaps as they were.
 
+Run 41
+~~~~~~
+
+``make signoff SIGNOFF_RUN_FLAGS=--record`` was started in a clean clone of
+commit cd351aa, with ``build/`` empty, and ran without a stop. The tile again
+ended in ``SIGNOFF PASS`` with the same figures, and ``signoff run
+signoff/exu_pipe.toml --release`` in the same clone, beside the top's layout,
+passed with 27 checks (``excerpts/exu_pipe_release.txt``; run 40's gave the
+same lines in another order).
+
+The top's layout after the flat ECO came out identical to the one laid out
+beforehand in the working checkout at the same thread count (the same
+database). There the layout router's report after detailed routing lists
+only the 75 spacing markers on the M9 straps: the cut shorts of run 40 are
+gone, since the tile's vias at those pins now stand on the pins' own metal.
+The open router's checker over the 72 boxes along the tiles' pin edges found
+one marker, an end-of-line keep-out between two top nets, and none at a
+tile pin. The rule repair stage found 130 markers on 61 nets, then 57 markers
+on 22 nets (100 minutes, with the tile's release run beside its first
+check). Its strips are uneven: the last strip of the second check ran
+alone for its last ten minutes.
+
+The top's whole run failed the electrical check:
+
+::
+
+    FAIL  electrical   11 of 13 items passed, 316 s
+            fail slew/func/SS: 1 pins over; worst u_clock_mux.u_mux/A2 0.3488 ns (at most 0.32)
+            fail slew/shift/SS: 1 pins over; worst u_clock_mux.u_mux/A2 0.3488 ns (at most 0.32)
+
+``u_clock_mux.u_mux`` (the clock mux, AO22) stands at the die's centre,
+where the clock tree starts, and its select inverter ``u_select_inv`` by the
+west edge near ``test_mode``, 132 um away. The inverter's output net
+(``_03853_``) has no repeater in this layout; in run 39's it had one, which
+repair had inserted, so the flow's own estimate of that slew lies close to
+the limit and below sign-off's. The fix belongs in the floorplan: the
+inverter placed beside the mux, or a repeater forced on that net. It was
+not made in this session.
+
+LVS passes on this top (7 of 7 items): the two shorts of run 40 are gone.
+
+The project's checks of make signoff's recipe were run on a copy of run
+41's top (its build folder and sign-off parasitics, copied into the working
+checkout while the whole run went on): flat timing passes in both modes at
+SS and FF (func SS +16.3 ps between registers and +15.0 ps on all paths, hold
++7.1 ps at FF; shift met), and the scan flush passes (8 chains, 3,349 flops
+in the tile; 16 chains, 27,696 flops through tiles and top).
+
+.. list-table:: Loops between tiles, flat timing at func SS setup and FF hold on sign-off's parasitics (layout of run 41), slack in ps by source pipe
+   :header-rows: 1
+
+   * - Loop
+     - u_pipe0
+     - u_pipe1
+     - u_pipe2
+     - u_pipe3
+     - u_pipe4
+     - u_pipe5
+     - u_pipe6
+     - u_pipe7
+   * - wake, setup
+     - +58.5
+     - +93.4
+     - +104.9
+     - +41.4
+     - +64.4
+     - +113.7
+     - +93.0
+     - +26.1
+   * - wake, hold
+     - +190.0
+     - +189.9
+     - +200.0
+     - +199.4
+     - +190.4
+     - +197.3
+     - +194.9
+     - +200.4
+   * - result, setup
+     - +73.8
+     - +101.5
+     - +94.5
+     - +50.0
+     - +59.3
+     - +108.9
+     - +76.8
+     - +41.8
+   * - result, hold
+     - +91.6
+     - +92.2
+     - +93.8
+     - +92.4
+     - +93.1
+     - +94.9
+     - +100.3
+     - +94.7
+
+Figures from the summary lines of the flat reports (func SS setup, func FF hold).
+
 What stays open
 ---------------
 
-The top laid out on the abstract of commit cd351aa has not been judged yet,
-so the top is not signed off: run 40 failed LVS on the two shorts above, and
-its DRC check did not end. ``signoff/pending`` holds no row.
+The top is not signed off. Run 41 fails the electrical check on the slew at
+the clock mux's select input, and the top has had no release run.
+``signoff/pending`` holds no row.
