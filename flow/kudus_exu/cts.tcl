@@ -52,6 +52,18 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $moved leaf buffers moved to their registers"
 
+# The tree builder moves the clock mux to the die's centre, where the tree starts, and leaves the
+# mux's select inverter where placement put it, by test_mode's pin. Its output, the mux's select for
+# the functional clock, then ran 132 um, and its slew missed sign-off's limit in run 41 (349 ps
+# against 320). The inverter moves beside the mux.
+set clock_mux [$block findInst u_clock_mux.u_mux]
+set select_inv [$block findInst u_clock_mux.u_select_inv]
+if {$clock_mux eq "NULL" || $select_inv eq "NULL"} {
+  error "cts: no clock mux or select inverter"
+}
+$select_inv setLocation [[$clock_mux getBBox] xMax] [[$clock_mux getBBox] yMin]
+puts "cts: select inverter moved beside the clock mux"
+
 # port budgets now count from the mean arrival of the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
