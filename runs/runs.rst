@@ -434,3 +434,13 @@ depth 19 and the bench, gate simulation and mutants had passed on it.
      - top LVS passes
      - 3,505 (tile)
      - ``top_rule_check.rst``
+   * - 42
+     - top
+     - working checkout: the top with the select inverter beside the clock mux (f976448) up to the flat ECO, finished without rule repair; sign-off's electrical check alone
+     -
+     -
+     -
+     -
+     - not checked
+     -
+     - ``top_rule_check.rst``

@@ -627,9 +627,26 @@ in the tile; 16 chains, 27,696 flops through tiles and top).
 
 Figures from the summary lines of the flat reports (func SS setup, func FF hold).
 
+The select inverter beside the clock mux (run 42)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The placement stage leaves the clock mux by the west edge, and the tree
+builder then moves it to the die's centre (from 26.7, 97.7 um after placement
+to 168.9, 94.2 um after the tree), without its select inverter. The clock
+tree stage now moves the inverter beside the mux after the tree is built
+(commit f976448). As a check of that change alone, the top was laid out
+again in the working checkout up to the flat ECO, finished without the rule
+repair stage, and judged by sign-off's electrical check alone (``--only
+electrical``, its own ``--out``): 13 of 13 items passed, and the worst slew
+was 313.1 ps at ``u_pipe4/res_in_data[63]``, against 320 ps. This layout
+was not signed off, and no whole run has judged the change.
+
 What stays open
 ---------------
 
 The top is not signed off. Run 41 fails the electrical check on the slew at
-the clock mux's select input, and the top has had no release run.
+the clock mux's select input; commit f976448 moves the select inverter
+beside the mux, which the electrical check alone passes on a layout without
+rule repair (run 42), and the top is to be laid out and signed off again with
+it. The top has had no release run.
 ``signoff/pending`` holds no row.
