@@ -2,10 +2,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the
-requirements and the plan. They worked concrete cases through it and reported
-the faults that they could show, each with its failing case. The plan was then
-fixed, and this table keeps the result. Rows R1 to R10 come from that review and
+Before design work the plan was read against the requirements alone.
+Concrete cases were worked through it, and each fault that a case could show
+was written down with that case. The plan was then fixed, and this table
+keeps the result. Rows R1 to R10 come from that review and
 rows S1 to S5 from a second reading of the plan against the requirements. Rows
 F1 to F7 were found while the specification was written. Rows M1 to M7 are
 rules that model checking changed or made exact, row X1 is a change made when
@@ -88,9 +88,11 @@ message.
      - Sources are the points where M9 straps pass under each 20 um bump pad.
        The split is now 0.5% for the tile and 1.9% for the top at the virus
        power.
-     - open. Sign-off IR drop fails at both levels. The tile drops 0.556% on
-       VDD against 0.5% (run 13). The top, fed at 192 points under 32 bumps,
-       drops 4.13% on VDD and 3.79% on VSS against 1.9% (run 14).
+     - closed. Sign-off's IR drop passes at both levels in run 43: the
+       tile drops 0.391% on VDD and 0.328% on VSS against 0.5%, and the top,
+       fed at 192 points under 32 bumps, 1.336% and 1.481% against 1.9%.
+       Both levels together at 1.25 times the virus power drop 2.158% and
+       2.261% against 3% (``make ir-total``).
      - sign-off IR drop at both levels, per-rail IR maps
    * - R6
      - minor
@@ -116,9 +118,10 @@ message.
      - Flags are formed in each unit before the result select. The budgets
        include 40 ps of clock OCV, and SLVT is planned for the crossbar and
        ALU.
-     - open. Flat timing of both levels misses setup in ``func`` at SS by
-       27.5 ps, the result loop by 8.3 ps and the wake loop by 22.2 ps
-       (run 11).
+     - closed. Flat timing of both levels on sign-off's parasitics passes
+       in ``func`` and ``shift`` at SS and FF in run 43: +20.8 ps between
+       registers at func SS, the worst wake loop +23.2 ps and the worst
+       result loop +30.9 ps, hold +7.1 ps at FF.
      - flat timing of both levels in ``func`` and ``shift`` at SS and FF
    * - R9
      - minor

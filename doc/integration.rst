@@ -214,8 +214,8 @@ The static IR drop is signed off with the power virus as the workload, at most
 0.5% in a tile and 1.9% at the top per rail. The 2.4% in all is 3% at 1.25
 times the virus power, the limit of the block. IR maps of both rails at both
 levels come with the hand-off. Both levels meet their limits, and the sum of
-the two levels at 1.25 times the virus power is 2.271% on each rail
-(``make ir-total``, runs 33 and 36). The top's map holds the top's own
+the two levels at 1.25 times the virus power is 2.158% on VDD and 2.261% on
+VSS (``make ir-total``, run 43). The top's map holds the top's own
 cells; each tile's drop, measured in the tile's own run from its pins, adds
 to the top's drop at those pins.
 
@@ -226,8 +226,8 @@ test`` runs it among the bench's tests; sign-off runs it for power). Its power
 is measured by sign-off on the routed tile with the bench's activity, and the
 sustained workload (test ``workload``) the same way; ``make
 exu_pipe-power-ratio`` checks that the virus draws at least 1.3 times the
-workload (1.42 in run 33: 14.95 against 10.53 mW). At the top each tile
-counts with its own run's power (151.0 mW in all at the virus, run 36).
+workload (1.42 in run 43: 14.95 against 10.53 mW). At the top each tile
+counts with its own run's power (148.4 mW in all at the virus, run 43).
 
 .. list-table:: Static IR drop at the virus power, measured
    :header-rows: 1
@@ -240,11 +240,11 @@ counts with its own run's power (151.0 mW in all at the virus, run 36).
    * - tile ``exu_pipe``
      - 0.391%
      - 0.328%
-     - 23
+     - 43
    * - top ``kudus_exu``
-     - 1.426%
-     - 1.489%
-     - 36
+     - 1.336%
+     - 1.481%
+     - 43
 
 Requirements on the neighbours
 ==============================

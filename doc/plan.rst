@@ -810,11 +810,11 @@ is split as follows.
    * - tile ``exu_pipe``
      - 0.5%
      - its M6 power pins
-     - VDD 0.391%, VSS 0.328% (run 23)
+     - VDD 0.391%, VSS 0.328% (run 43)
    * - top ``kudus_exu``
      - 1.9%
      - bump pads
-     - VDD 1.530%, VSS 1.486% (run 24)
+     - VDD 1.336%, VSS 1.481% (run 43)
    * - total
      - 2.4% (3.0% at 1.25 times)
      -
@@ -834,8 +834,8 @@ the ALU, about 13% of a tile's cells, which leaves the rest of the share for
 repair. Repair after the clock tree reaches for SLVT on every path it touches,
 so after the ECO the tile swaps SLVT cells with at least 50 ps of setup slack
 back to LVT, which has the same footprint, until 30% is reached. The routed
-tile has 30.0% SLVT cells (run 23, 35.3% before the swap) and the routed top
-5.3% (layout of run 24).
+tile has 30.0% SLVT cells (run 43, 35.3% before the swap) and the routed top
+6.6% (run 43).
 
 Timing budgets
 ==============

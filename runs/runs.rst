@@ -444,3 +444,23 @@ depth 19 and the bench, gate simulation and mutants had passed on it.
      - not checked
      -
      - ``top_rule_check.rst``
+   * - 43
+     - both
+     - make signoff SIGNOFF_RUN_FLAGS=--record in a clean clone of edd8fb3, without a stop; SIGNOFF PASS at both levels, every project check passes; tile --release PASS
+     - +8.1 (tile), +17.8 (top, sign-off); flat +20.8 between registers
+     - 0
+     - +3.7 (tile), +0.4 (top, shift FF); flat +7.1 (FF)
+     -
+     - no violation at either level (top: router's rule check, DRC in 152 of 760 windows)
+     - 3,505 (tile), 1,688 (top)
+     - ``top_rule_check.rst``
+   * - 44
+     - tile
+     - local M5 straps over the tile's hot windows (opt-in stage), on run 43's tile and on a sparser grid; sign-off's power, IR and timing alone
+     - +6.9 (dense grid with straps)
+     -
+     - +4.9
+     - 6 edges
+     - rules, grid and DRC pass (dense grid with straps)
+     -
+     - ``tile_hotspots.rst``

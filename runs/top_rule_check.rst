@@ -641,12 +641,104 @@ electrical``, its own ``--out``): 13 of 13 items passed, and the worst slew
 was 313.1 ps at ``u_pipe4/res_in_data[63]``, against 320 ps. This layout
 was not signed off, and no whole run has judged the change.
 
+Closing run (run 43)
+--------------------
+
+``make signoff SIGNOFF_RUN_FLAGS=--record`` was started in a clean clone of
+commit edd8fb3, which holds the select inverter's move of commit f976448,
+with ``build/`` empty, and ran to its end without a stop in 4 hours 15
+minutes. The tile went from RTL to GDS in 3 minutes and its whole run ended
+in ``SIGNOFF PASS`` (26 checks) after 25 minutes, with every figure equal to
+the record. ``signoff run signoff/exu_pipe.toml --release`` in the same clone
+then passed (27 checks) beside the top's layout. The top took 10 minutes from
+synthesis to the flat ECO and 68 minutes in the rule repair stage, which
+found 205 markers on 92 nets, routed them again, found 58 markers on 25 nets
+and routed those again. The top's whole run took 1 hour 52 minutes::
+
+    PASS  slack        setup +17.8 ps (u_pipe3/wake_out_tag[1] to u_pipe4/wake_in_tag[49], func SS)
+                       hold +0.4 ps (rf_rd_data[307] to u_pipe2/rf_rd_data[51], shift FF)
+    PASS  electrical   worst slew rebuffer24600/A 317.5 ps (at most 320)
+    PASS  routing      rules: 0 violations
+    PASS  drc          the deck on 152 of the die's 760 windows, no violation
+    PASS  lvs, ir (VDD 1.336 %, VSS 1.481 %), power (148.4 mW) and 21 more
+    SIGNOFF PASS kudus_exu: 28 passed
+
+The slew at the clock mux's select input no longer appears among the worst
+pins. The project's checks of the recipe then passed in the same clone: the
+clock tree and cell mix checks, the power ratio (14.953 against 10.534 mW,
+1.419), the IR sum at 1.25 times the virus (VDD 0.391 + 1.336 = 2.158%, VSS
+0.328 + 1.481 = 2.261%, against 3%), each with its failing case failing, flat
+timing in both modes at SS and FF (``excerpts/kudus_exu_flat.txt``), the
+loop reports, and the scan flush of 8 chains and 3,349 flops in the tile and
+of 16 chains and 27,696 flops through tiles and top.
+
+.. list-table:: Loops between tiles, flat timing at func SS setup and FF hold on sign-off's parasitics (run 43), slack in ps by source pipe
+   :header-rows: 1
+
+   * - Loop
+     - u_pipe0
+     - u_pipe1
+     - u_pipe2
+     - u_pipe3
+     - u_pipe4
+     - u_pipe5
+     - u_pipe6
+     - u_pipe7
+   * - wake, setup
+     - +36.2
+     - +61.7
+     - +74.0
+     - +23.2
+     - +31.5
+     - +82.3
+     - +72.7
+     - +46.1
+   * - wake, hold
+     - +199.8
+     - +209.8
+     - +197.7
+     - +189.8
+     - +198.8
+     - +201.1
+     - +193.9
+     - +196.6
+   * - result, setup
+     - +30.9
+     - +83.8
+     - +88.0
+     - +42.7
+     - +37.2
+     - +88.2
+     - +73.7
+     - +54.7
+   * - result, hold
+     - +92.3
+     - +101.4
+     - +98.3
+     - +95.2
+     - +93.7
+     - +94.9
+     - +101.7
+     - +92.0
+
+Flat timing reads +20.8 ps between registers at func SS (+15.9 ps on all
+paths) and +7.1 ps of hold at FF. The worst loop is the wake loop from
+``u_pipe3`` (+23.2 ps), where sign-off on the tile's views finds its worst
+path too (+17.8 ps). Run 39 read +43.1 ps flat on an abstract without the
+tile's cuts near pins and without the pins' own metal in the gap. The loss
+since then has not been analysed path by path.
+
+Sign-off's worst hold, +0.4 ps at shift FF, is a register file read data bit
+from its input port to the pin of ``u_pipe2``. It is timed against the
+tile's hold arc at that pin, which covers every register behind the pin and
+reads lower than flat timing of the same path (15 ps lower on run 24's
+layout, above). Flat hold of the whole cluster at FF is +7.1 ps.
+
 What stays open
 ---------------
 
-The top is not signed off. Run 41 fails the electrical check on the slew at
-the clock mux's select input; commit f976448 moves the select inverter
-beside the mux, which the electrical check alone passes on a layout without
-rule repair (run 42), and the top is to be laid out and signed off again with
-it. The top has had no release run.
-``signoff/pending`` holds no row.
+Both levels are signed off by run 43, and ``signoff/pending`` holds no row.
+Two margins are thin: the worst slew at the top (317.5 ps against 320 ps)
+and the top's hold on the tile's views (+0.4 ps). The project's rule repair
+checks on one grid, so most of what it routes again are markers that
+sign-off's two-grid check drops, and its jobs are uneven.
