@@ -53,7 +53,7 @@ $(EXU_PIPE_BUILD)/placed.def: $(EXU_PIPE_BUILD)/3_place.odb
 EXU_PIPE_BACK_ENV = $(EXU_PIPE_ENV) CORNERS="SS FF"
 EXU_PIPE_BACK_TCL := flow/common/corner.tcl $(EXU_PIPE_FLOW)/settings.tcl $(EXU_PIPE_FLOW)/backend_settings.tcl \
   $(PNR_REPAIR_HOOK)
-EXU_PIPE_BACK := 4_cts.odb 5_1_global_route.odb 5_2_route.odb 5_3_eco.odb 5_4_vt.odb final.odb
+EXU_PIPE_BACK := 4_cts.odb 4_1_local_grid.odb 5_1_global_route.odb 5_2_route.odb 5_3_eco.odb 5_4_vt.odb final.odb
 $(addprefix $(EXU_PIPE_BUILD)/,$(EXU_PIPE_BACK)): private FLOW_THREADS = 6
 
 # clock tree, then setup and hold repair
@@ -62,11 +62,22 @@ $(eval $(call stage_stamp,$(EXU_PIPE_STAMPS)/cts.sum,$(EXU_PIPE_BUILD)/3_place.o
 $(EXU_PIPE_BUILD)/4_cts.odb: $(EXU_PIPE_STAMPS)/cts.sum
 	$(EXU_PIPE_BACK_ENV) $(call pnr_stage,$(EXU_PIPE_FLOW)/cts.tcl,$(EXU_PIPE_BUILD)/logs/4_cts.log)
 
+# Local M5 straps over the windows of highest switching weight, once the
+# tree and the hold buffers are placed. Off by default: EXU_PIPE_LOCAL_STRAPS=1
+# puts the stage between the clock tree and global route.
+EXU_PIPE_LOCAL_STRAPS ?= 0
+EXU_PIPE_ROUTE_FROM := $(if $(filter 1,$(EXU_PIPE_LOCAL_STRAPS)),4_1_local_grid.odb,4_cts.odb)
+$(eval $(call stage_stamp,$(EXU_PIPE_STAMPS)/local_grid.sum,$(EXU_PIPE_BUILD)/4_cts.odb $(EXU_PIPE_SDC) \
+  $(EXU_PIPE_BACK_TCL) $(EXU_PIPE_FLOW)/local_grid.tcl))
+$(EXU_PIPE_BUILD)/4_1_local_grid.odb: $(EXU_PIPE_STAMPS)/local_grid.sum
+	$(EXU_PIPE_BACK_ENV) $(call pnr_stage,$(EXU_PIPE_FLOW)/local_grid.tcl,$(EXU_PIPE_BUILD)/logs/4_1_local_grid.log)
+
 # global route and repair on its wires
-$(eval $(call stage_stamp,$(EXU_PIPE_STAMPS)/global_route.sum,$(EXU_PIPE_BUILD)/4_cts.odb $(EXU_PIPE_SDC) \
+$(eval $(call stage_stamp,$(EXU_PIPE_STAMPS)/global_route.sum,$(EXU_PIPE_BUILD)/$(EXU_PIPE_ROUTE_FROM) $(EXU_PIPE_SDC) \
   $(EXU_PIPE_BACK_TCL) $(EXU_PIPE_FLOW)/global_route.tcl))
 $(EXU_PIPE_BUILD)/5_1_global_route.odb: $(EXU_PIPE_STAMPS)/global_route.sum
-	$(EXU_PIPE_BACK_ENV) $(call pnr_stage,$(EXU_PIPE_FLOW)/global_route.tcl,$(EXU_PIPE_BUILD)/logs/5_1_global_route.log)
+	$(EXU_PIPE_BACK_ENV) GLOBAL_ROUTE_FROM=$(EXU_PIPE_ROUTE_FROM) \
+	  $(call pnr_stage,$(EXU_PIPE_FLOW)/global_route.tcl,$(EXU_PIPE_BUILD)/logs/5_1_global_route.log)
 
 # detailed route
 $(eval $(call stage_stamp,$(EXU_PIPE_STAMPS)/route.sum,$(EXU_PIPE_BUILD)/5_1_global_route.odb $(EXU_PIPE_SDC) \
@@ -226,6 +237,7 @@ exu_pipe-global-place: $(EXU_PIPE_BUILD)/3_1_global_place.odb
 exu_pipe-place: $(EXU_PIPE_BUILD)/placed.def $(EXU_PIPE_BUILD)/placed.jpg
 exu_pipe-equiv: $(EXU_PIPE_EQUIV)/pass
 exu_pipe-cts: $(EXU_PIPE_BUILD)/4_cts.odb
+exu_pipe-local-grid: $(EXU_PIPE_BUILD)/4_1_local_grid.odb
 exu_pipe-global-route: $(EXU_PIPE_BUILD)/5_1_global_route.odb
 exu_pipe-route: $(EXU_PIPE_BUILD)/5_2_route.odb
 exu_pipe-eco: $(EXU_PIPE_BUILD)/5_3_eco.odb
@@ -244,6 +256,6 @@ exu_pipe-signoff: $(EXU_PIPE_BUILD)/final.def $(EXU_PIPE_BUILD)/final.gds
 exu_pipe-ci: exu_pipe-place exu_pipe-equiv exu_pipe-check-floorplan exu_pipe-check-floorplan-bad
 
 .PHONY: exu_pipe-checks exu_pipe-check-clock exu_pipe-check-clock-bad exu_pipe-check-cells exu_pipe-check-cells-bad \
-  exu_pipe-cts exu_pipe-global-route exu_pipe-route exu_pipe-eco exu_pipe-final exu_pipe-views \
+  exu_pipe-cts exu_pipe-local-grid exu_pipe-global-route exu_pipe-route exu_pipe-eco exu_pipe-final exu_pipe-views \
   exu_pipe-signoff exu_pipe-views-placed exu_pipe-synth exu_pipe-floorplan exu_pipe-global-place exu_pipe-place exu_pipe-equiv \
   exu_pipe-check-floorplan exu_pipe-check-floorplan-bad exu_pipe-ci

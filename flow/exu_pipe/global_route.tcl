@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/common/corner.tcl
 source $::env(FLOW_DIR)/exu_pipe/settings.tcl
 source $::env(FLOW_DIR)/exu_pipe/backend_settings.tcl
 
-open_corner_stage $::env(RESULTS_DIR)/4_cts.odb $::env(SDC_FILE) placement 1
+open_corner_stage $::env(RESULTS_DIR)/$::env(GLOBAL_ROUTE_FROM) $::env(SDC_FILE) placement 1
 unset_case_analysis [get_ports $scan_enable_port]
 
 # M6 keeps its reserved bands as obstructions, so the router leaves them free
