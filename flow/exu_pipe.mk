@@ -29,10 +29,14 @@ $(EXU_PIPE_BUILD)/2_1_floorplan.odb: $(EXU_PIPE_STAMPS)/floorplan.sum
 	$(EXU_PIPE_ENV) $(call pnr_stage,$(EXU_PIPE_FLOW)/floorplan.tcl,$(EXU_PIPE_BUILD)/logs/2_1_floorplan.log)
 
 # power grid
+# EXU_PIPE_M5_STRAP_PITCH gives the uniform M5 straps another pitch, for a
+# sparser grid that takes local straps (EXU_PIPE_LOCAL_STRAPS) where it needs them.
+EXU_PIPE_M5_STRAP_PITCH ?=
+EXU_PIPE_GRID_SETTINGS := $(if $(EXU_PIPE_M5_STRAP_PITCH),M5_STRAP_PITCH=$(EXU_PIPE_M5_STRAP_PITCH))
 $(eval $(call stage_stamp,$(EXU_PIPE_STAMPS)/pdn.sum,$(EXU_PIPE_BUILD)/2_1_floorplan.odb $(EXU_PIPE_SDC) \
-  $(EXU_PIPE_COMMON_TCL) $(EXU_PIPE_FLOW)/pdn.tcl))
+  $(EXU_PIPE_COMMON_TCL) $(EXU_PIPE_FLOW)/pdn.tcl,$(EXU_PIPE_GRID_SETTINGS)))
 $(EXU_PIPE_BUILD)/2_floorplan.odb: $(EXU_PIPE_STAMPS)/pdn.sum
-	$(EXU_PIPE_ENV) $(call pnr_stage,$(EXU_PIPE_FLOW)/pdn.tcl,$(EXU_PIPE_BUILD)/logs/2_2_pdn.log)
+	$(EXU_PIPE_ENV) $(EXU_PIPE_GRID_SETTINGS) $(call pnr_stage,$(EXU_PIPE_FLOW)/pdn.tcl,$(EXU_PIPE_BUILD)/logs/2_2_pdn.log)
 
 # global placement and scan chains
 $(eval $(call stage_stamp,$(EXU_PIPE_STAMPS)/global_place.sum,$(EXU_PIPE_BUILD)/2_floorplan.odb $(EXU_PIPE_SDC) \

@@ -16,6 +16,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name tile -voltage_domains CORE -pins M6
 add_pdn_stripe -grid tile -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid tile -layer M2 -width $rail_width -followpins
+if {[info exists ::env(M5_STRAP_PITCH)]} {
+  set m5_strap_pitch $::env(M5_STRAP_PITCH)
+}
 # M3 straps run midway between M5 straps, so that M2 to M5 stacks stay free
 add_pdn_stripe -grid tile -layer M3 -width $m3_strap_width -pitch $m3_strap_pitch -offset [expr {$m5_strap_pitch / 4}]
 add_pdn_stripe -grid tile -layer M5 -width $m5_strap_width -pitch $m5_strap_pitch -offset [expr {$m5_strap_pitch / 2}]
