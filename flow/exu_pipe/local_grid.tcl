@@ -176,6 +176,29 @@ foreach run $runs {
   }
 }
 
+# The rails between the core's west or east edge and the grid's outermost
+# strap of a net are fed from one side only. Where that strap lies more than
+# a window from the edge, a local strap of the net runs the full height
+# beside the other net's outermost strap, which is nearer the edge.
+foreach net [list $vdd $vss] {
+  set other [expr {$net eq $vdd ? $vss : $vdd}]
+  set own_left [lmap strap $m5_straps {
+    if {[lindex $strap 0] ne $net} continue
+    lindex $strap 1
+  }]
+  set other_left [lmap strap $m5_straps {
+    if {[lindex $strap 0] ne $other} continue
+    lindex $strap 1
+  }]
+  set span [strap_span $net [$core yMin] [$core yMax]]
+  if {[lindex $own_left 0] - [$core xMin] > $window} {
+    dict lappend spans [list $net [expr {[lindex $other_left 0] - $local_offset}]] $span
+  }
+  if {[$core xMax] - [lindex $own_left end] - $strap_width > $window} {
+    dict lappend spans [list $net [expr {[lindex $other_left end] - $local_offset}]] $span
+  }
+}
+
 # spans of one place joined where they overlap
 set added [dict create [$vdd getName] 0 [$vss getName] 0]
 set length 0.0
