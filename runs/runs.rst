@@ -446,7 +446,7 @@ depth 19 and the bench, gate simulation and mutants had passed on it.
      - ``top_rule_check.rst``
    * - 43
      - both
-     - make signoff SIGNOFF_RUN_FLAGS=--record in a clean clone of edd8fb3, without a stop; SIGNOFF PASS at both levels, every project check passes; tile --release PASS
+     - make signoff SIGNOFF_RUN_FLAGS=--record in a clean clone of edd8fb3, without a stop; SIGNOFF PASS at both levels, every project check passes; --release PASS at the tile and, after the figures were committed (1bd5abd, release 1.0), at the top
      - +8.1 (tile), +17.8 (top, sign-off); flat +20.8 between registers
      - 0
      - +3.7 (tile), +0.4 (top, shift FF); flat +7.1 (FF)

@@ -672,6 +672,11 @@ timing in both modes at SS and FF (``excerpts/kudus_exu_flat.txt``), the
 loop reports, and the scan flush of 8 chains and 3,349 flops in the tile and
 of 16 chains and 27,696 flops through tiles and top.
 
+With the figures committed (commit 1bd5abd), ``signoff run
+signoff/kudus_exu.toml --release`` in the same clone passed with 29
+checks, the record among them, in 1 hour 57 minutes
+(``excerpts/kudus_exu_release.txt``). Commit 1bd5abd is release 1.0.
+
 .. list-table:: Loops between tiles, flat timing at func SS setup and FF hold on sign-off's parasitics (run 43), slack in ps by source pipe
    :header-rows: 1
 
@@ -737,7 +742,8 @@ layout, above). Flat hold of the whole cluster at FF is +7.1 ps.
 What stays open
 ---------------
 
-Both levels are signed off by run 43, and ``signoff/pending`` holds no row.
+Both levels are signed off by run 43, both release runs pass, and
+``signoff/pending`` holds no row.
 Two margins are thin: the worst slew at the top (317.5 ps against 320 ps)
 and the top's hold on the tile's views (+0.4 ps). The project's rule repair
 checks on one grid, so most of what it routes again are markers that
