@@ -67,12 +67,12 @@ $(EXU_PIPE_BUILD)/4_cts.odb: $(EXU_PIPE_STAMPS)/cts.sum
 	$(EXU_PIPE_BACK_ENV) $(call pnr_stage,$(EXU_PIPE_FLOW)/cts.tcl,$(EXU_PIPE_BUILD)/logs/4_cts.log)
 
 # Local M5 straps over the windows of highest switching weight, once the
-# tree and the hold buffers are placed. Off by default: EXU_PIPE_LOCAL_STRAPS=1
-# puts the stage between the clock tree and global route.
-EXU_PIPE_LOCAL_STRAPS ?= 0
+# tree and the hold buffers are placed, between the clock tree and global
+# route. EXU_PIPE_LOCAL_STRAPS=0 leaves the stage out.
+EXU_PIPE_LOCAL_STRAPS ?= 1
 EXU_PIPE_ROUTE_FROM := $(if $(filter 1,$(EXU_PIPE_LOCAL_STRAPS)),4_1_local_grid.odb,4_cts.odb)
 $(eval $(call stage_stamp,$(EXU_PIPE_STAMPS)/local_grid.sum,$(EXU_PIPE_BUILD)/4_cts.odb $(EXU_PIPE_SDC) \
-  $(EXU_PIPE_BACK_TCL) $(EXU_PIPE_FLOW)/local_grid.tcl))
+  $(EXU_PIPE_BACK_TCL) flow/common/hot_windows.tcl $(EXU_PIPE_FLOW)/local_grid.tcl))
 $(EXU_PIPE_BUILD)/4_1_local_grid.odb: $(EXU_PIPE_STAMPS)/local_grid.sum
 	$(EXU_PIPE_BACK_ENV) $(call pnr_stage,$(EXU_PIPE_FLOW)/local_grid.tcl,$(EXU_PIPE_BUILD)/logs/4_1_local_grid.log)
 

@@ -112,11 +112,22 @@ $(eval $(call stage_stamp,$(KUDUS_EXU_STAMPS)/cts.sum,$(KUDUS_EXU_BUILD)/3_place
 $(KUDUS_EXU_BUILD)/4_cts.odb: $(KUDUS_EXU_STAMPS)/cts.sum
 	$(KUDUS_EXU_CORNER_ENV) $(call pnr_stage,$(KUDUS_EXU_FLOW)/cts.tcl,$(KUDUS_EXU_BUILD)/logs/4_cts.log)
 
+# Local M6 straps over the hot windows of the strips and channels, once the
+# tree and the hold buffers are placed. KUDUS_EXU_LOCAL_STRAPS=0 leaves the
+# stage out.
+KUDUS_EXU_LOCAL_STRAPS ?= 1
+KUDUS_EXU_ROUTE_FROM := $(if $(filter 1,$(KUDUS_EXU_LOCAL_STRAPS)),4_1_local_grid.odb,4_cts.odb)
+$(eval $(call stage_stamp,$(KUDUS_EXU_STAMPS)/local_grid.sum,$(KUDUS_EXU_BUILD)/4_cts.odb $(KUDUS_EXU_SDC) \
+  $(KUDUS_EXU_COMMON_TCL) flow/common/hot_windows.tcl $(KUDUS_EXU_FLOW)/local_grid.tcl))
+$(KUDUS_EXU_BUILD)/4_1_local_grid.odb: $(KUDUS_EXU_STAMPS)/local_grid.sum
+	$(KUDUS_EXU_ENV) $(call pnr_stage,$(KUDUS_EXU_FLOW)/local_grid.tcl,$(KUDUS_EXU_BUILD)/logs/4_1_local_grid.log)
+
 # global route and repair on its wires
-$(eval $(call stage_stamp,$(KUDUS_EXU_STAMPS)/global_route.sum,$(KUDUS_EXU_BUILD)/4_cts.odb $(KUDUS_EXU_SDC) \
+$(eval $(call stage_stamp,$(KUDUS_EXU_STAMPS)/global_route.sum,$(KUDUS_EXU_BUILD)/$(KUDUS_EXU_ROUTE_FROM) $(KUDUS_EXU_SDC) \
   $(KUDUS_EXU_CORNER_TCL) $(KUDUS_EXU_FLOW)/global_route.tcl))
 $(KUDUS_EXU_BUILD)/5_1_global_route.odb: $(KUDUS_EXU_STAMPS)/global_route.sum
-	$(KUDUS_EXU_CORNER_ENV) $(call pnr_stage,$(KUDUS_EXU_FLOW)/global_route.tcl,$(KUDUS_EXU_BUILD)/logs/5_1_global_route.log)
+	$(KUDUS_EXU_CORNER_ENV) GLOBAL_ROUTE_FROM=$(KUDUS_EXU_ROUTE_FROM) \
+	  $(call pnr_stage,$(KUDUS_EXU_FLOW)/global_route.tcl,$(KUDUS_EXU_BUILD)/logs/5_1_global_route.log)
 
 # detailed route
 $(eval $(call stage_stamp,$(KUDUS_EXU_STAMPS)/route.sum,$(KUDUS_EXU_BUILD)/5_1_global_route.odb \
@@ -280,6 +291,7 @@ kudus_exu-place: $(KUDUS_EXU_BUILD)/placed.def $(KUDUS_EXU_BUILD)/placed.jpg \
   $(KUDUS_EXU_BUILD)/reports/3_place_shift.rpt
 
 kudus_exu-cts: $(KUDUS_EXU_BUILD)/4_cts.odb
+kudus_exu-local-grid: $(KUDUS_EXU_BUILD)/4_1_local_grid.odb
 kudus_exu-global-route: $(KUDUS_EXU_BUILD)/5_1_global_route.odb
 kudus_exu-route: $(KUDUS_EXU_BUILD)/5_2_route.odb
 kudus_exu-eco: $(KUDUS_EXU_BUILD)/5_5_eco_flat.odb
@@ -291,5 +303,5 @@ kudus_exu-loops: $(KUDUS_EXU_LOOPS)
 kudus_exu-views: $(KUDUS_EXU_VIEWS)
 
 .PHONY: kudus_exu-synth kudus_exu-eco kudus_exu-rules kudus_exu-floorplan kudus_exu-global-place kudus_exu-place kudus_exu-bumps \
-  kudus_exu-cts kudus_exu-global-route kudus_exu-route kudus_exu-final kudus_exu-gds kudus_exu-flat kudus_exu-views \
+  kudus_exu-cts kudus_exu-local-grid kudus_exu-global-route kudus_exu-route kudus_exu-final kudus_exu-gds kudus_exu-flat kudus_exu-views \
   kudus_exu-flat-bad kudus_exu-loops

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/common/corner.tcl
 source $::env(FLOW_DIR)/exu_pipe/settings.tcl
 source $::env(FLOW_DIR)/exu_pipe/backend_settings.tcl
+source $::env(FLOW_DIR)/common/hot_windows.tcl
 
 open_corner_stage $::env(RESULTS_DIR)/4_cts.odb $::env(SDC_FILE) placement 1
 
@@ -35,49 +36,11 @@ foreach net [list $vdd $vss] {
 set m5_straps [lsort -integer -index 1 $m5_straps]
 set strap_width [expr {[lindex $m5_straps 0 3] - [lindex $m5_straps 0 1]}]
 
-# Each cell counts its drive strength, a clock tree buffer twice since it
-# switches on both edges, a flop 2 for its clock pin, and a gate that is not
-# a buffer or inverter half. On run 43's routed tile under the virus these
-# weights followed sign-off's power per 5 um window with a correlation of
-# 0.85, where the timer's own estimate from port activity gave 0.6.
-proc switching_weight {inst} {
-  set master [$inst getMaster]
-  set drive 1.0
-  if {[regexp {x(p?)(\d+)[a-z]*_ASAP7} [$master getName] -> fraction digits]} {
-    set drive [expr {$fraction eq "p" ? double("0.$digits") : double($digits)}]
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      return [expr {2 * $drive}]
-    }
-  }
-  if {[$master isSequential]} {
-    return 2.0
-  }
-  if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
-    return $drive
-  }
-  return [expr {$drive / 2}]
-}
-
 # weight per square window of 16 rows
 set window [expr {round(4.32 * $dbu)}]
 set columns [expr {int(ceil(double([$core dx]) / $window))}]
 set rows [expr {int(ceil(double([$core dy]) / $window))}]
-set weight [dict create]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isFiller] || [$master getType] ne "CORE"} {
-    continue
-  }
-  set box [$inst getBBox]
-  set key [list [expr {([$box xCenter] - [$core xMin]) / $window}] [expr {([$box yCenter] - [$core yMin]) / $window}]]
-  if {![dict exists $weight $key]} {
-    dict set weight $key 0.0
-  }
-  dict set weight $key [expr {[dict get $weight $key] + [switching_weight $inst]}]
-}
+set weight [window_weights $block $window]
 
 set total 0.0
 dict for {key value} $weight {
@@ -107,25 +70,7 @@ for {set column 0} {$column < $columns} {incr column} {
 }
 
 # hot windows of a column joined into runs
-set runs {}
-foreach column [lsort -integer -unique [lmap key $hot {lindex $key 0}]] {
-  set column_rows [lsort -integer [lmap key $hot {
-    if {[lindex $key 0] != $column} continue
-    lindex $key 1
-  }]]
-  set first [lindex $column_rows 0]
-  set last $first
-  foreach row [lrange $column_rows 1 end] {
-    if {$row == $last + 1} {
-      set last $row
-      continue
-    }
-    lappend runs [list $column $first $last]
-    set first $row
-    set last $row
-  }
-  lappend runs [list $column $first $last]
-}
+set runs [window_runs $hot 0]
 
 # A local strap of the other net goes beside each strap of the grid, 0.48 um
 # (ten M5 tracks) to its west. This keeps its M2 to M5 stacks clear of the

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/open_corners.tcl
 source [file dirname [info script]]/report.tcl
-open_top_corners $build/4_cts.odb none 1
+open_top_corners $build/$::env(GLOBAL_ROUTE_FROM) none 1
 
 # M8 and M9 carry power only
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
