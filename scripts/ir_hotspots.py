@@ -3,7 +3,9 @@
 
 The die is cut into square windows. For the windows with the largest drop, the report gives the
 drop, the power drawn in the window and the groups of cells that draw it, a group being the first
-part of the cell's name (its module, or the kind of cell the flow added)."""
+part of the cell's name (its module, or the kind of cell the flow added). A hard tile has no power
+in instances.tsv; --ir-script takes the power that the drop analysis gave each instance from
+sign-off's ir/NET.tcl of the same run, the tiles' included."""
 import argparse
 import csv
 import math
@@ -29,6 +31,8 @@ def main():
     parser.add_argument("--ground", action="store_true", help="the rail is a ground")
     parser.add_argument("--window", type=float, default=10.0, help="window side in um")
     parser.add_argument("--top", type=int, default=5, help="windows to report")
+    parser.add_argument("--ir-script", help="ir/NET.tcl of the same run, for the tiles' power")
+    parser.add_argument("--exclude", help="leave out the pins of instances whose names match this")
     args = parser.parse_args()
 
     try:
@@ -36,10 +40,23 @@ def main():
         with open(args.power) as handle:
             for row in csv.DictReader(handle, delimiter="\t"):
                 power[row["instance"]] = float(row["total_w"])
+        if args.ir_script:
+            with open(args.ir_script) as handle:
+                text = handle.read()
+            match = re.search(r"set ::so::watts \[list (.*?)\]\n", text)
+            if not match:
+                raise ValueError(f"no power list in {args.ir_script}")
+            pairs = re.findall(r'"([^"]*)" "([^"]*)"', match.group(1))
+            if not pairs:
+                raise ValueError(f"an empty power list in {args.ir_script}")
+            for name, watts in pairs:
+                power[name.replace("\\", "")] = float(watts)
         worst = defaultdict(float)
         cells = defaultdict(set)
         with open(args.voltages) as handle:
             for row in csv.DictReader(handle):
+                if args.exclude and re.fullmatch(args.exclude, row["Instance"]):
+                    continue
                 volts = float(row["Voltage"])
                 drop = volts if args.ground else args.supply - volts
                 key = (math.floor(float(row["X location"]) / args.window),
