@@ -89,6 +89,26 @@ ir-map-%:
 	python3 scripts/ir_map.py $(SIGNOFF_BUILD)/$*/ir/VDD.voltage.csv doc/images/$*_ir_vdd.png --supply 0.7 --limit-pct $(IR_LIMIT_$*)
 	python3 scripts/ir_map.py $(SIGNOFF_BUILD)/$*/ir/VSS.voltage.csv doc/images/$*_ir_vss.png --supply 0.7 --ground --limit-pct $(IR_LIMIT_$*)
 
+# Hot spots of each rail at each level from the sign-off runs, into build/ir_hotspots.txt: the
+# windows of the worst drop with the power drawn there, and at the top also the windows of the
+# top's own cells, with the tiles' points left out
+HOTSPOTS = python3 scripts/ir_hotspots.py --supply 0.7 --window 10 --top 5
+ir-hotspots:
+	{ for rail in VDD VSS; do \
+	    ground=$$([ $$rail = VSS ] && echo --ground); \
+	    echo "== exu_pipe $$rail"; \
+	    $(HOTSPOTS) $$ground $(SIGNOFF_BUILD)/exu_pipe/ir/$$rail.voltage.csv $(SIGNOFF_BUILD)/exu_pipe/power/instances.tsv || exit 1; \
+	  done; \
+	  for rail in VDD VSS; do \
+	    ground=$$([ $$rail = VSS ] && echo --ground); \
+	    run=$(SIGNOFF_BUILD)/kudus_exu; \
+	    echo "== kudus_exu $$rail"; \
+	    $(HOTSPOTS) $$ground $$run/ir/$$rail.voltage.csv $$run/power/instances.tsv --ir-script $$run/ir/$$rail.tcl || exit 1; \
+	    echo "== kudus_exu $$rail, the top's own cells"; \
+	    $(HOTSPOTS) $$ground $$run/ir/$$rail.voltage.csv $$run/power/instances.tsv --ir-script $$run/ir/$$rail.tcl \
+	      --exclude 'u_pipe[0-7]' || exit 1; \
+	  done; } > build/ir_hotspots.txt
+
 # Hand-off views of both levels, copied from the signed-off layouts and from sign-off's
 # parasitics, so that make signoff runs first
 HANDOFF := build/handoff
@@ -119,4 +139,4 @@ views: exu_pipe-views kudus_exu-views
 # what CI runs on every landing
 test: functions xprop xprop-bad exu_pipe-ci early-exu_pipe early-kudus_exu-synth exu_pipe-scan exu_pipe-scan-bad
 
-.PHONY: test functions signoff views exu_pipe-power-ratio power-ratio-bad ir-total ir-total-bad xprop xprop-bad early-exu_pipe early-kudus_exu early-kudus_exu-synth
+.PHONY: test functions signoff views exu_pipe-power-ratio power-ratio-bad ir-total ir-total-bad ir-hotspots xprop xprop-bad early-exu_pipe early-kudus_exu early-kudus_exu-synth
