@@ -191,8 +191,14 @@ $(KUDUS_EXU_BUILD)/5_6_rules.odb: $(KUDUS_EXU_STAMPS)/rules.sum
 	  --jobs $(KUDUS_EXU_RULE_JOBS) --strips 12 --rounds 2 --gcell 2.43 \
 	  > $(KUDUS_EXU_BUILD)/logs/5_6_rules.log 2>&1
 
+# slew ECO at the slow corner on the extracted wires, and an incremental route of what changed
+$(eval $(call stage_stamp,$(KUDUS_EXU_STAMPS)/eco_slew.sum,$(KUDUS_EXU_BUILD)/5_6_rules.odb $(KUDUS_EXU_SDC) \
+  $(KUDUS_EXU_CORNER_TCL) $(KUDUS_EXU_FLOW)/eco_slew.tcl $(PNR_TOP_ROUTE_HOOK)))
+$(KUDUS_EXU_BUILD)/5_7_slew.odb: $(KUDUS_EXU_STAMPS)/eco_slew.sum
+	$(KUDUS_EXU_ENV) CORNERS=SS $(call pnr_stage,$(KUDUS_EXU_FLOW)/eco_slew.tcl,$(KUDUS_EXU_BUILD)/logs/5_7_slew.log)
+
 # fill, final database, netlist and parasitics
-$(eval $(call stage_stamp,$(KUDUS_EXU_STAMPS)/finish.sum,$(KUDUS_EXU_BUILD)/5_6_rules.odb $(KUDUS_EXU_SDC) \
+$(eval $(call stage_stamp,$(KUDUS_EXU_STAMPS)/finish.sum,$(KUDUS_EXU_BUILD)/5_7_slew.odb $(KUDUS_EXU_SDC) \
   $(KUDUS_EXU_CORNER_TCL) $(KUDUS_EXU_FLOW)/finish.tcl))
 $(KUDUS_EXU_BUILD)/final.odb: $(KUDUS_EXU_STAMPS)/finish.sum
 	$(KUDUS_EXU_CORNER_ENV) $(call pnr_stage,$(KUDUS_EXU_FLOW)/finish.tcl,$(KUDUS_EXU_BUILD)/logs/6_finish.log)
@@ -295,6 +301,7 @@ kudus_exu-local-grid: $(KUDUS_EXU_BUILD)/4_1_local_grid.odb
 kudus_exu-global-route: $(KUDUS_EXU_BUILD)/5_1_global_route.odb
 kudus_exu-route: $(KUDUS_EXU_BUILD)/5_2_route.odb
 kudus_exu-eco: $(KUDUS_EXU_BUILD)/5_5_eco_flat.odb
+kudus_exu-slew: $(KUDUS_EXU_BUILD)/5_7_slew.odb
 kudus_exu-rules: $(KUDUS_EXU_BUILD)/5_6_rules.odb
 kudus_exu-final: $(KUDUS_EXU_BUILD)/final.def $(KUDUS_EXU_BUILD)/final.jpg
 kudus_exu-gds: $(KUDUS_EXU_BUILD)/final.gds
@@ -302,6 +309,6 @@ kudus_exu-flat: $(KUDUS_EXU_FLAT)
 kudus_exu-loops: $(KUDUS_EXU_LOOPS)
 kudus_exu-views: $(KUDUS_EXU_VIEWS)
 
-.PHONY: kudus_exu-synth kudus_exu-eco kudus_exu-rules kudus_exu-floorplan kudus_exu-global-place kudus_exu-place kudus_exu-bumps \
+.PHONY: kudus_exu-synth kudus_exu-eco kudus_exu-slew kudus_exu-rules kudus_exu-floorplan kudus_exu-global-place kudus_exu-place kudus_exu-bumps \
   kudus_exu-cts kudus_exu-local-grid kudus_exu-global-route kudus_exu-route kudus_exu-final kudus_exu-gds kudus_exu-flat kudus_exu-views \
   kudus_exu-flat-bad kudus_exu-loops

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/open_corners.tcl
 source [file dirname [info script]]/report.tcl
-open_top_corners $build/5_6_rules.odb none 1
+open_top_corners $build/5_7_slew.odb none 1
 
 # fill every row, taps stay
 filler_placement $filler_cells
