@@ -38,7 +38,9 @@ Hand-off views
        such cuts.
    * - Liberty
      - Timing models at SS, TT and FF, each written in a session with that
-       corner alone.
+       corner alone. The top's models of release 1.0 were written without
+       its wires (the extraction did not reach the timer); from commit
+       abb9bf5 on they time the extracted wires.
    * - netlist
      - Verilog netlist after routing, with scan.
    * - SPEF
@@ -193,8 +195,10 @@ Power
 The block has one supply pair, VDD and VSS. It is fed from bumps on a 50 um
 pitch over the whole block, alternating VDD and VSS, with pads 20 um across.
 Under the bumps the block has M9 straps, an M8 mesh, and M7 straps that land on
-the tiles' M6 power pins. The chip's bump map must put bumps of the right rail
-over the block's M9 straps. Each pad is fed at 12 points, three on each of the
+the tiles' M6 power pins. From commit 05d276a on, the tile has local M5 straps
+over its densest windows and the top local M6 straps in the hot windows of its
+strips and channels (``runs/hotspots.rst``); release 1.0 has neither. The
+chip's bump map must put bumps of the right rail over the block's M9 straps. Each pad is fed at 12 points, three on each of the
 four M9 straps of its own net.
 
 .. list-table:: Bumps of the routed block (run 24)

@@ -810,11 +810,11 @@ is split as follows.
    * - tile ``exu_pipe``
      - 0.5%
      - its M6 power pins
-     - VDD 0.391%, VSS 0.328% (run 43)
+     - VDD 0.391%, VSS 0.328% (run 43, release 1.0); VDD 0.231%, VSS 0.190% with local straps (run 45)
    * - top ``kudus_exu``
      - 1.9%
      - bump pads
-     - VDD 1.336%, VSS 1.481% (run 43)
+     - VDD 1.336%, VSS 1.481% (run 43, release 1.0); VDD 1.313%, VSS 1.490% with local straps at both levels (run 45)
    * - total
      - 2.4% (3.0% at 1.25 times)
      -

@@ -463,4 +463,14 @@ depth 19 and the bench, gate simulation and mutants had passed on it.
      - 6 edges
      - rules, grid and DRC pass (dense grid with straps)
      -
-     - ``tile_hotspots.rst``
+     - ``hotspots.rst``
+   * - 45
+     - both
+     - local straps at both levels by default (05d276a) and a slew ECO after the top's rule repair (f190adc), in a working build; whole sign-off at each level: tile SIGNOFF PASS, top: every check but the router's rule check passed, that check still running when recorded; project checks passed (flat timing, loops, scan flush, clock and cell checks, power ratio 1.415)
+     - +6.9 (tile), +4.3 (top, sign-off)
+     - 0
+     - +4.9 (tile), +4.8 (top, shift FF)
+     - 6 (tile), 1,830 (top), after repair
+     - tile: no violation; top: DRC pass, rule check pending
+     - 3,509 (tile)
+     - ``hotspots.rst``
