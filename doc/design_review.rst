@@ -94,8 +94,7 @@ message.
        Both levels together at 1.25 times the virus power drop 2.158% and
        2.261% against 3% (``make ir-total``). With the local straps of
        run 45 the tile drops 0.231% and 0.190%, the top 1.313% and 1.490%,
-       and the two added by hand and scaled to 1.25 times give 1.93% and
-       2.10% (``make ir-total`` has not run on run 45).
+       and both levels at 1.25 times 1.931% and 2.100% (``make ir-total``).
      - sign-off IR drop at both levels, per-rail IR maps
    * - R6
      - minor

@@ -231,7 +231,7 @@ them).
      - 14.95 mW
      - 14.98 mW
      - 148.4 mW
-     - 151.5 mW (by hand: 31.7 mW of the top's cells from sign-off's per-cell power, and 8 x 14.975 mW)
+     - 151.5 mW
 
 The tile's figures equal run 44's. At the top, global route with both
 stages read -47.8 ps of setup after its repair, against +5.8 ps in run 43;
@@ -272,23 +272,28 @@ Both stopped runs are in ``excerpts/run45_kudus_exu_stopped.txt``.
 Sign-off of the top
 ~~~~~~~~~~~~~~~~~~~
 
-The top's whole sign-off run after the slew ECO passed every check but the
-router's rule check before these records were written (verdict lines up to
-then in ``excerpts/run45_kudus_exu_signoff.txt``): timing, slew, clocks,
-power, IR, DRC (the deck on the windows sign-off draws), LVS, the bench,
-gate simulation, mutants and the constraint checks. The router's rule
-check, most of the run as in run 43, was still running; its result is not
-recorded here. The project's checks of the recipe passed on this layout:
-flat timing in both modes at SS and FF (func SS +6.4 ps between
-registers, hold +6.4 ps at FF; worst wake +11.4 ps and worst result
-+12.9 ps, both from ``u_pipe3``; ``excerpts/run45_kudus_exu_flat.txt``),
-the loops by source pipe, scan flush (8 chains and 3,349 flops in the
-tile, 16 chains and 27,696 flops at the top), the tile's clock and cell
-checks, and the power ratio (14.975 mW against 10.583 mW, 1.415), each
-with its failing case failing. ``make ir-total`` reads the top's report,
-which the run writes at its end, so it has not run on run 45; the two
-levels' figures added and scaled by hand give VDD 1.93% and VSS 2.10%
-against 3%.
+The top's whole sign-off run after the slew ECO ended with ``SIGNOFF FAIL``
+on the record check alone (``excerpts/run45_kudus_exu_signoff.txt``). The
+other 29 checks passed: timing, slew, clocks, power, IR, the router's rule
+check (no violation on the whole die), DRC (the deck on the windows
+sign-off draws), LVS, the bench, gate simulation, mutants and the
+constraint checks. The record check compares the run's figures with
+``runs/signoff.csv``, which holds release 1.0's (run 43), and three lie
+beyond its tolerance: the top's cell area 1,836 um2 against 1,687.6
+(+8.8%, more repair and slew buffers), power 151.5 mW against 148.41 and
+wire length 906,220 um against 872,670. The figures were not recorded
+anew, since that takes a whole run with ``--record`` and was not run; the
+top of run 45 is therefore not signed off.
+
+The project's checks of the recipe passed on this layout: flat timing in
+both modes at SS and FF (func SS +6.4 ps between registers, hold +6.4 ps
+at FF; worst wake +11.4 ps and worst result +12.9 ps, both from
+``u_pipe3``; ``excerpts/run45_kudus_exu_flat.txt``), the loops by source
+pipe, scan flush (8 chains and 3,349 flops in the tile, 16 chains and
+27,696 flops at the top), the tile's clock and cell checks, the power
+ratio (14.975 mW against 10.583 mW, 1.415) and the IR sum at 1.25 times
+the virus (VDD 1.931%, VSS 2.100% against 3%, ``make ir-total``), each
+own check with its failing case failing.
 
 Flat setup between registers fell from +20.8 ps (run 43) to +6.4 ps and
 setup on the tiles' views from +17.8 ps to +4.3 ps; the margins at the top

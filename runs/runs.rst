@@ -466,11 +466,11 @@ depth 19 and the bench, gate simulation and mutants had passed on it.
      - ``hotspots.rst``
    * - 45
      - both
-     - local straps at both levels by default (05d276a) and a slew ECO after the top's rule repair (f190adc), in a working build; whole sign-off at each level: tile SIGNOFF PASS, top: every check but the router's rule check passed, that check still running when recorded; project checks passed (flat timing, loops, scan flush, clock and cell checks, power ratio 1.415)
+     - local straps at both levels by default (05d276a) and a slew ECO after the top's rule repair (f190adc), in a working build; whole sign-off at each level: tile SIGNOFF PASS, top SIGNOFF FAIL on the record check alone (cell area, power and wire length beyond release 1.0's recorded figures), 29 checks passed; project checks passed (flat timing, loops, scan flush, clock and cell checks, power ratio 1.415, IR sum 1.931/2.100%)
      - +6.9 (tile), +4.3 (top, sign-off)
      - 0
      - +4.9 (tile), +4.8 (top, shift FF)
      - 6 (tile), 1,830 (top), after repair
-     - tile: no violation; top: DRC pass, rule check pending
-     - 3,509 (tile)
+     - no violation at either level (top: router's rule check, DRC)
+     - 3,509 (tile), 1,836 (top)
      - ``hotspots.rst``
