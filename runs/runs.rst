@@ -466,7 +466,7 @@ depth 19 and the bench, gate simulation and mutants had passed on it.
      - ``hotspots.rst``
    * - 45
      - both
-     - local straps at both levels by default (05d276a) and a slew ECO after the top's rule repair (f190adc), in a working build; whole sign-off at each level: tile SIGNOFF PASS, top SIGNOFF FAIL on the record check alone (cell area, power and wire length beyond release 1.0's recorded figures), 29 checks passed; project checks passed (flat timing, loops, scan flush, clock and cell checks, power ratio 1.415, IR sum 1.931/2.100%)
+     - local straps at both levels by default (05d276a) and a slew ECO after the top's rule repair (f190adc), in a working build; whole sign-off at each level: tile SIGNOFF PASS, top SIGNOFF FAIL on the record check alone (cell area, power and wire length beyond release 1.0's recorded figures), 29 checks passed, then SIGNOFF PASS in a second whole run with --record; project checks passed (flat timing, loops, scan flush, clock and cell checks, power ratio 1.415, IR sum 1.931/2.100%)
      - +6.9 (tile), +4.3 (top, sign-off)
      - 0
      - +4.9 (tile), +4.8 (top, shift FF)
