@@ -54,8 +54,8 @@ signoff:
 	$(MAKE) exu_pipe-signoff || status=1; \
 	$(MAKE) kudus_exu-gds kudus_exu-views || status=1; \
 	$(SIGNOFF) run signoff/kudus_exu.toml $(SIGNOFF_RUN_FLAGS) --out $(SIGNOFF_BUILD)/kudus_exu || status=1; \
-	$(MAKE) -k exu_pipe-checks exu_pipe-power-ratio power-ratio-bad kudus_exu-flat kudus_exu-loops ir-total \
-	  ir-total-bad || status=1; \
+	$(MAKE) -k exu_pipe-checks exu_pipe-power-ratio power-ratio-bad kudus_exu-checks kudus_exu-flat kudus_exu-loops \
+	  ir-total ir-total-bad || status=1; \
 	$(MAKE) -k SCAN_STAGE=final exu_pipe-scan kudus_exu-scan || status=1; \
 	exit $$status
 

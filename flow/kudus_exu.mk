@@ -285,6 +285,53 @@ kudus_exu-flat-bad: $(KUDUS_EXU_BUILD)/final.v
 	  > $(KUDUS_EXU_FLAT_DIR)/bad.log 2>&1
 	grep '^FLAT FAIL' $(KUDUS_EXU_FLAT_DIR)/bad.log
 
+# floorplan targets of the routed top: outline, tiles in two rows of four, channels, pin edges by
+# port group and routing layers
+KUDUS_EXU_FLOORPLAN_CHECK = python3 scripts/check_top_floorplan.py \
+  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --limits signoff/kudus_exu.limits.toml
+kudus_exu-check-floorplan: $(KUDUS_EXU_BUILD)/final.def
+	$(KUDUS_EXU_FLOORPLAN_CHECK) --tile-lef $(KUDUS_EXU_TILE_LEF) $< | tee $(KUDUS_EXU_BUILD)/logs/check_floorplan.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+# and must fail on a top that breaks each target once
+KUDUS_EXU_FLOORPLAN_BAD := tests/cases/kudus_exu_floorplan
+kudus_exu-check-floorplan-bad:
+	mkdir -p $(KUDUS_EXU_BUILD)/logs
+	! $(KUDUS_EXU_FLOORPLAN_CHECK) --tile-lef $(KUDUS_EXU_FLOORPLAN_BAD)/tile.lef $(KUDUS_EXU_FLOORPLAN_BAD)/bad.def \
+	  > $(KUDUS_EXU_BUILD)/logs/check_floorplan_bad.log
+	for item in outline tile_rows channels pin_edges routing_layers; do \
+	  grep -q "^FAIL $$item:" $(KUDUS_EXU_BUILD)/logs/check_floorplan_bad.log || { echo "no failure of $$item" >&2; exit 1; }; \
+	done
+
+# SLVT share and size of the routed top against the estimate of 13,000 instances and the limit
+KUDUS_EXU_CELL_CHECK = python3 scripts/cell_mix.py --max-slvt-pct 32 --estimate 13000 --max-cells 26000 \
+  --exclude-master exu_pipe
+kudus_exu-check-cells: $(KUDUS_EXU_BUILD)/final.def
+	$(KUDUS_EXU_CELL_CHECK) $<
+
+# and must fail on a layout that is half SLVT
+kudus_exu-check-cells-bad:
+	mkdir -p $(KUDUS_EXU_BUILD)/logs
+	! $(KUDUS_EXU_CELL_CHECK) tests/cases/slvt_heavy.def > $(KUDUS_EXU_BUILD)/logs/check_cells_bad.log
+	grep '^FAIL slvt_share' $(KUDUS_EXU_BUILD)/logs/check_cells_bad.log
+
+# flat timing must fail on port paths that miss: a dispatch budget past what the steering leaves,
+# and an earliest outside delay on the outputs that hold cannot meet
+KUDUS_EXU_FLAT_PORTS_BAD_SDC := tests/cases/kudus_exu_flat_ports/func.sdc
+kudus_exu-flat-ports-bad: $(KUDUS_EXU_BUILD)/final.v $(KUDUS_EXU_SIGNOFF_PARASITICS)/SS.spef \
+  $(KUDUS_EXU_TILE_SIGNOFF_PARASITICS)/SS.spef
+	mkdir -p $(KUDUS_EXU_FLAT_DIR)
+	! env PLATFORM_DIR=$(PLATFORM_DIR) FLAT_MODE=func FLAT_CORNER=SS FLAT_SDC=$(KUDUS_EXU_FLAT_PORTS_BAD_SDC) \
+	  FLAT_TOP=$(KUDUS_EXU_BUILD)/final.v:$(KUDUS_EXU_SIGNOFF_PARASITICS)/SS.spef \
+	  FLAT_TILE=$(KUDUS_EXU_TILE_NETLIST):$(KUDUS_EXU_TILE_SIGNOFF_PARASITICS)/SS.spef \
+	  FLAT_REPORT=$(KUDUS_EXU_FLAT_DIR)/ports_bad.rpt $(call flat_timing_top,scripts/flat_timing.tcl,$(KUDUS_EXU_THREADS)) \
+	  > $(KUDUS_EXU_FLAT_DIR)/ports_bad.log 2>&1
+	grep '^FAIL setup: worst slack .* disp_' $(KUDUS_EXU_FLAT_DIR)/ports_bad.log
+	grep '^FAIL hold: worst slack .* to \(rf\|disp\)_' $(KUDUS_EXU_FLAT_DIR)/ports_bad.log
+
+kudus_exu-checks: kudus_exu-check-floorplan kudus_exu-check-floorplan-bad kudus_exu-check-cells kudus_exu-check-cells-bad \
+  kudus_exu-flat-bad kudus_exu-flat-ports-bad
+
 # bump list and feed points, committed beside their generator
 kudus_exu-bumps: $(KUDUS_EXU_BUILD)/bumps.toml $(KUDUS_EXU_BUILD)/bumps.csv
 	cp $(KUDUS_EXU_BUILD)/bumps.toml scripts/kudus_exu.bumps.toml
@@ -311,4 +358,5 @@ kudus_exu-views: $(KUDUS_EXU_VIEWS)
 
 .PHONY: kudus_exu-synth kudus_exu-eco kudus_exu-slew kudus_exu-rules kudus_exu-floorplan kudus_exu-global-place kudus_exu-place kudus_exu-bumps \
   kudus_exu-cts kudus_exu-local-grid kudus_exu-global-route kudus_exu-route kudus_exu-final kudus_exu-gds kudus_exu-flat kudus_exu-views \
-  kudus_exu-flat-bad kudus_exu-loops
+  kudus_exu-flat-bad kudus_exu-loops kudus_exu-check-floorplan kudus_exu-check-floorplan-bad kudus_exu-check-cells \
+  kudus_exu-check-cells-bad kudus_exu-flat-ports-bad kudus_exu-checks

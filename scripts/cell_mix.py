@@ -28,10 +28,13 @@ parser.add_argument("def_file")
 parser.add_argument("--max-slvt-pct", type=float, required=True)
 parser.add_argument("--estimate", type=int, required=True)
 parser.add_argument("--max-cells", type=int, required=True)
+parser.add_argument("--exclude-master", action="append", default=[],
+                    help="a hardened block's master, counted apart from the cells")
 arguments = parser.parse_args()
 
 masters = read_components(arguments.def_file)
-cells = [name for name in masters if not PHYSICAL.match(name)]
+blocks = [name for name in masters if name in arguments.exclude_master]
+cells = [name for name in masters if not PHYSICAL.match(name) and name not in arguments.exclude_master]
 if not cells:
     print("FAIL cell_mix: no cells in " + arguments.def_file)
     sys.exit(1)
@@ -39,8 +42,8 @@ slvt = sum(1 for name in cells if name.endswith("_SL"))
 lvt = sum(1 for name in cells if name.endswith("_L"))
 share = 100.0 * slvt / len(cells)
 
-print("cell_mix: %d instances, %d cells without taps and fill (estimate %d, %.2f times)"
-      % (len(masters), len(cells), arguments.estimate, len(cells) / arguments.estimate))
+print("cell_mix: %d instances, %d cells without taps, fill and %d blocks (estimate %d, %.2f times)"
+      % (len(masters), len(cells), len(blocks), arguments.estimate, len(cells) / arguments.estimate))
 print("cell_mix: SLVT %d (%.1f%%), LVT %d (%.1f%%), RVT %d"
       % (slvt, share, lvt, 100.0 * lvt / len(cells), len(cells) - slvt - lvt))
 

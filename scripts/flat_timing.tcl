@@ -92,35 +92,46 @@ puts $out "mode $mode, corner $corner"
 puts $out $annotation
 close $out
 
-# Paths between registers decide. The port budgets count from the mean clock arrival, which here
-# takes in the tiles' registers as well and lies about 50 ps later than at the top, where sign-off
-# times the ports on the tiles' views. Port paths are reported, not judged.
-proc register_slack {side} {
-  set path [lindex [find_timing_paths -path_delay $side -from [all_registers -clock_pins] \
-    -to [all_registers -data_pins]] 0]
+# Every path decides, the port paths included. The SDC's port delays count from the mean clock
+# arrival at the registers (its at_mean_arrival), which in this session takes in the tiles'
+# registers as well, as the interface defines it; sign-off times the ports on the tiles' views,
+# where only the top's own registers count.
+proc worst_path {side args} {
+  set path [lindex [find_timing_paths -path_delay $side {*}$args] 0]
   if {$path eq ""} {
-    error "no $side path between registers"
+    error "no $side path $args"
   }
-  sta::time_sta_ui [$path slack]
+  return $path
 }
+proc path_line {path} {
+  format "%.1f ps, %s to %s" [sta::time_sta_ui [$path slack]] [get_full_name [get_property $path startpoint]] \
+    [get_full_name [get_property $path endpoint]]
+}
+set summary {}
 if {[catch {
-  set setup [register_slack max]
-  set hold [register_slack min]
+  set reference_clock [expr {$mode eq "shift" ? "scan_clk" : "clk"}]
+  set reference [mean_clock_arrival $reference_clock]
+  if {$reference <= 0} {
+    error "no clock arrival at the registers of $reference_clock"
+  }
+  lappend summary [format "reference: mean arrival of %s at the registers, tiles included, %.1f ps" \
+    $reference_clock $reference]
+  foreach side {max min} check {setup hold} {
+    set all [worst_path $side]
+    foreach {kind arguments} [list {all paths} {} {paths between registers} \
+      [list -from [all_registers -clock_pins] -to [all_registers -data_pins]] \
+      {paths from inputs} [list -from [all_inputs -no_clocks]] {paths to outputs} [list -to [all_outputs]]] {
+      lappend summary "$check worst on $kind: [path_line [worst_path $side {*}$arguments]]"
+    }
+    lappend summary [format "$check total negative slack %.1f ps" [total_negative_slack -$side]]
+    if {[sta::time_sta_ui [$all slack]] < 0} {
+      fail "$check: worst slack [path_line $all]"
+    }
+  }
 } message]} {
-  fail "registers: $message"
-  finish
+  fail "paths: $message"
 }
-set summary [list [format "setup worst %.1f ps between registers, %.1f ps on all paths (total %.1f ps)" $setup \
-  [worst_slack -max] [total_negative_slack -max]] \
-  [format "hold worst %.1f ps between registers, %.1f ps on all paths (total %.1f ps)" $hold \
-  [worst_slack -min] [total_negative_slack -min]]]
 puts [join $summary \n]
-if {$setup < 0} {
-  fail "setup: worst slack $setup ps between registers"
-}
-if {$hold < 0} {
-  fail "hold: worst slack $hold ps between registers"
-}
 
 if {[catch {
   # loops between tiles
