@@ -168,11 +168,12 @@ Scan
 ====
 
 The block has 16 scan chains, each with its own ``scan_in`` and ``scan_out``
-bit. Chains 0 to 7 run through the top's flops and then the tiles of the south
-row (``u_pipe0`` to ``u_pipe3``), and chains 8 to 15 through the top's flops and
-the north row (``u_pipe4`` to ``u_pipe7``). The flops have an inverting output,
-so a chain inverts its data once per flop, and the test program must use the
-parity of each chain's length.
+bit. Chain c of 0 to 7 runs from ``scan_in[c]`` through the tiles of the south
+row, ``u_pipe0`` to ``u_pipe3`` in that order, then through its share of the
+top's flops and a buffer to ``scan_out[c]``; chains 8 to 15 run likewise through
+the north row, ``u_pipe4`` to ``u_pipe7``, and their share of the top's flops.
+The flops have an inverting output, so a chain inverts its data once per flop,
+and the test program must use the parity of each chain's length.
 
 .. list-table:: Chain lengths
    :header-rows: 1

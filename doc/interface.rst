@@ -399,7 +399,9 @@ several slots of one cycle hold packets, the highest slot is taken.
      - Queue q picks only its oldest waiting entry, and only when that entry is
        ready. An entry is waiting when it is valid, not picked and not in its
        read cycle. An entry that is picked and waits for its release is not
-       waiting, and a killed entry is waiting again.
+       waiting. An entry that the kill returns to waiting is waiting from the
+       cycle after the kill: when a kill in W+4 returns the oldest entry to
+       waiting, the pick of W+4 may take a younger ready entry of the queue.
 
 A packet presented in cycle D applies to uops presented from D+1 on. Uops
 presented in D, in the same cycle as the packet, see the old modes. Picks up to
@@ -516,9 +518,11 @@ port p.
   for ``ADC`` and ``SBB``. The other flag bits are not read.
 - A read presented in cycle t must return the value of the latest of these
   writes: a write-back presented in a cycle before t, or a load hit whose data
-  was at the load port in W+2, where W+3 is not later than t. The register
-  file need not return a write-back to a read in the same cycle, and the
-  cluster never presents such a read.
+  was at the load port in W+2, where W+3 is not later than t. A read
+  presented in the cycle of a write-back of the same tag may return either
+  value. The cluster presents one only for source 1 of ``MOV``, whose value it
+  ignores, and for a squashed op whose source tag rename has allocated
+  again.
 - A load write sets the flags of its register to 0000.
 - Write-backs (``rf_wb_*`` in P+4) carry ALU results only. The load unit writes
   load results itself.
@@ -646,13 +650,18 @@ queue or port, including requests that break a rule above.
        tag while rename and the load unit keep the rules above.
    * - Both sources of a uop name the same tag.
      - One wake wakes both, and both take the same operand source.
-   * - A wake of a tag that rename presented as ready.
-     - Ignored for that source, which reads the register file.
+   * - A wake of a tag that a source already holds ready, presented ready by
+       rename or woken earlier and not killed since (rename may allocate a tag
+       again after its done report while a squashed op that named the old
+       version still waits for its other source).
+     - Ignored for that source, which keeps its operand source: the register
+       file for a source presented ready, and the producer, count and mask of
+       the earlier wake otherwise.
    * - Several wakes in one cycle, up to eight ALU and three load wakes.
      - All are taken.
    * - A write-back and a read of the same tag in one cycle.
-     - The order is free, and the read may return either value. The cluster
-       never picks a consumer whose read falls in that cycle.
+     - The order is free, and the read may return either value. No op reads
+       the version being written for a source that it uses.
    * - A done report and the due cycle of a speculative tag in one cycle.
      - The tag becomes ready.
    * - A wake of a speculative tag in its due cycle.
