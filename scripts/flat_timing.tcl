@@ -96,12 +96,19 @@ close $out
 # arrival at the registers (its at_mean_arrival), which in this session takes in the tiles'
 # registers as well, as the interface defines it; sign-off times the ports on the tiles' views,
 # where only the top's own registers count.
+# The search gives the worst path of each path group (the reset's bound has a group of its own), so
+# the worst of those is taken.
 proc worst_path {side args} {
-  set path [lindex [find_timing_paths -path_delay $side {*}$args] 0]
-  if {$path eq ""} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $side {*}$args] {
+    if {$worst eq "" || [$path slack] < [$worst slack]} {
+      set worst $path
+    }
+  }
+  if {$worst eq ""} {
     error "no $side path $args"
   }
-  return $path
+  return $worst
 }
 proc path_line {path} {
   format "%.1f ps, %s to %s" [sta::time_sta_ui [$path slack]] [get_full_name [get_property $path startpoint]] \
@@ -124,7 +131,12 @@ if {[catch {
       lappend summary "$check worst on $kind: [path_line [worst_path $side {*}$arguments]]"
     }
     lappend summary [format "$check total negative slack %.1f ps" [total_negative_slack -$side]]
-    if {[sta::time_sta_ui [$all slack]] < 0} {
+    set slack [sta::time_sta_ui [$all slack]]
+    set design_slack [worst_slack -$side]
+    if {abs($slack - $design_slack) > 0.05} {
+      error "$check: the worst path found ([path_line $all]) is not the design's worst slack ($design_slack ps)"
+    }
+    if {$slack < 0} {
       fail "$check: worst slack [path_line $all]"
     }
   }
