@@ -130,9 +130,11 @@ message.
      - The tile size cannot set the 2:1 ratio, which depends only on the
        strips.
      - The strips are fixed at 20 um west, 10 um north and 6 um south.
-     - closed. The routed top measures 379.944 by 190.620 um, ratio 1.99
-       (run 11).
-     - floorplan target script (outline ratio), placement runs of the top
+     - closed. The top's floorplan check passes on the routed top of run 46:
+       379.944 by 190.620 um, ratio 1.993.
+     - top floorplan check on the routed top (``make
+       kudus_exu-check-floorplan``, in ``make signoff``: outline ratio, tile
+       rows, channels, pin edges, routing layers)
    * - R10
      - minor
      - The locked cell limits (46,000 and 26,000) let synthesis reach three
@@ -369,9 +371,9 @@ message.
        describe the design as built.
      - Place the top again with the tile's own abstract.
      - closed. Placed and routed on the 81.00 um tile, the top measures
-       379.944 by 190.620 um with channels of 11.880 um and 32 bumps
-       (run 11).
-     - placement runs of the top, floorplan target script
+       379.944 by 190.620 um with channels of 11.880 um (top floorplan
+       check, run 46) and 32 bumps (run 11).
+     - placement runs of the top, top floorplan check on the routed top
 
 Checked and found sound by the reviewers: the bypass timing for consumers picked
 in P+1 and P+2, credit counting with two frees in one cycle, in-order pick

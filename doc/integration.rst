@@ -123,6 +123,15 @@ registers. The chip's clock tree must therefore deliver ``clk`` to the block pin
 early by the block's insertion delay, so that the block's registers and the
 neighbours' registers see the same edge together.
 
+The insertion delay is the mean clock arrival over all the block's registers,
+the tiles' included, as the interface defines the reference: 391.7 ps at SS
+and 237.0 ps at FF in ``func``, from the ``clk`` pin driven as the SDC drives
+it (BUFx2). Flat timing of both levels measured it on sign-off's parasitics in
+run 46 (``make signoff`` of commit 0a5c65a), where it prints it as its
+reference. The mean over the top's own registers alone, which sign-off uses
+when it times the top on the tile's views, lies earlier, so those figures are
+not the ones to use.
+
 Reset
 =====
 

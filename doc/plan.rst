@@ -1263,14 +1263,20 @@ Other checks
   that every queue returns a credit. It must fail on a top whose load wake
   register has no reset.
 - Flat timing across the hierarchy reads both netlists with each tile's
-  parasitics by instance, in ``func`` and ``shift`` at SS and FF, and covers
-  the result and wake loops between tiles.
+  parasitics by instance, in ``func`` and ``shift`` at SS and FF, judges
+  setup and hold on every path, the port paths included, and covers the
+  result and wake loops between tiles. Its port budgets count from the mean
+  clock arrival over all the block's registers, the tiles' included, as the
+  interface defines them; sign-off, which times the top on the tile's
+  views, counts them from the top's own registers.
 - The project's scripts check the targets that sign-off does not measure:
-  placed instances against the estimate, the SLVT share, the virus power
-  against the workload, clock skew and insertion delay at both levels and
-  across tiles, and the placed design against the floorplan and scan targets
-  (utilization, keep-outs, pin sides, tile orientation, chains, routing
-  layers).
+  instances against the estimate and the SLVT share at both levels (the
+  placed and routed tile, the routed top), the virus power against the
+  workload, clock skew and insertion delay at both levels and across tiles,
+  the placed tile against its floorplan and scan targets (utilization,
+  keep-outs, pin sides, chains, routing layers), and the routed top against
+  its floorplan targets (outline ratio, two rows of four tiles and their
+  orientations, channel widths, pin edges by port group, routing layers).
 
 Everything else (bench, coverage, mutants, equivalence, timing in every mode and
 corner, layout, power grid, static IR drop, DRC and LVS) is judged by the

@@ -474,3 +474,13 @@ depth 19 and the bench, gate simulation and mutants had passed on it.
      - no violation at either level (top: router's rule check, DRC)
      - 3,509 (tile), 1,836 (top)
      - ``hotspots.rst``
+   * - 46
+     - both
+     - make signoff of commit 0a5c65a in an empty build folder of a checkout with no uncommitted change, without a stop (1 hour 23 minutes for the recipe); layouts equal to run 45's (same sign-off figures, byte-equal pictures); SIGNOFF PASS at the tile (28 checks) and the top (30 checks, the record against run 45's figures among them); every project check passed, the top's new floorplan and cell checks and flat timing with port paths judged among them, and each failing case failed
+     - +6.9 (tile), +4.3 (top, sign-off); flat +6.4 on all paths (func SS)
+     - 0
+     - +4.9 (tile), +4.8 (top, shift FF); flat +6.4 (FF)
+     - 19 (tile), 1,624 (top), at global route
+     - no violation at either level (top: router's rule check, DRC)
+     - 3,509 (tile), 1,836 (top)
+     - ``top_checks.rst``
